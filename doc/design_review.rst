@@ -1,0 +1,212 @@
+==========================
+ICU Column: Design Review
+==========================
+
+The plan of the column, which is its specification, was reviewed before design
+work by reviewers who had no part in it and were given only the requirements
+and the plan. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show with a failing case. The plan was then
+fixed. The specification and the interface specification carry every fix
+listed here.
+
+A later change to the architecture gets the same review before it is made, and
+its findings are added to this table.
+
+The test or run that covers each finding is named in the last column. Tests
+are runs of the top-level testbench (``tb/icu_tb.sv``) selected by
+``+test=NAME``. Their results are recorded with the runs, not here.
+
+1. First Review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``rst_n`` released just before an edge, the base left reset one
+       cycle ahead of the fetch unit and its first credit pulse was lost. The
+       channel then carried three words in four cycles for good.
+     - serious
+     - The initial credits start a fixed number of cycles, at least four, after
+       the base leaves reset, and the fetch unit's window is specified.
+     - ``+test=reset_skew``, ``+test=credit``
+   * - DR-2
+     - A release delay of 4 followed by a core reset alone left APB reading 4
+       while the core used 0, and the next release came four cycles early. An
+       APB reset alone gave the reverse.
+     - serious
+     - One operative delay register in the ``clk`` domain, reset by the core
+       reset only, written through the handshake and read through the status
+       snapshot.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - DR-3
+     - Fully random words carry a NOP or SYNC once in 128, and a NOP's mean
+       count is 32,768, so a 2,000-cycle run issued about one instruction per
+       cycle and its power was close to idle.
+     - serious
+     - The workload run issues slice opcodes only (0x02 to 0xFF) with random
+       fields. NOP and SYNC have runs of their own.
+     - ``+test=workload`` (``FIGURE instructions_per_cycle`` against the locked
+       goal), ``+test=nop``
+   * - DR-4
+     - At a release delay of 20, ``sync_ready`` stayed high for 22 cycles after
+       the notification. A faster column reached its next SYNC, a second
+       notification followed, and the slower column hung or released late.
+     - serious
+     - ``sync_ready`` requires all channels parked, no notification held and
+       the timer idle, and falls one cycle after a notification. A
+       notification during a pending release is ignored and sets a sticky bit.
+     - ``+test=sync`` (maximum delay with a second notification, and
+       back-to-back SYNCs)
+   * - DR-5
+     - A core reset of 16 ``clk`` cycles ended before ``pclk`` saw it. The core
+       left reset with the injection request still high and injected the word,
+       while the APB access ended with ``pslverr``. An APB reset alone could
+       inject twice or capture changing data.
+     - serious
+     - Minimum widths of 16 ``clk`` and 4 ``pclk`` cycles. Each side sees the
+       other's reset, both abandon an open handshake, a standing request is
+       not new after reset, and no reset clears data that the other side may
+       sample.
+     - ``+test=core_reset``, ``+test=apb_reset`` (minimum width in each phase
+       of the injection, delay and status handshakes), ``+test=inject``
+   * - DR-6
+     - At 94 x 47 um, 58% of the area less the keep-out is 2,504 um2, which the
+       synthesized cells fill alone. After taps, tree, repair and scan the tile
+       lands near 70%.
+     - serious
+     - The outline is sized for synthesized cells at about 48% and derived
+       again from the first synthesis (Specification, section Tile outline).
+     - ``scripts/check_floorplan`` utilization, on the first placement and the
+       final database
+   * - DR-7
+     - 384 ``ctrl_east`` pins on M4 at two tracks a pin had 375 places in the
+       37 um below the keep-out. N = 20 needs 480 there and 839 on the north
+       edge.
+     - serious
+     - Side pins on M4 and M6, north and south pins on M5 and M3, and the
+       capacity of each edge given as a function of N (Specification, section
+       Pins).
+     - ``scripts/check_floorplan`` pin sides and layers, on the placed tile at
+       the chosen N
+   * - DR-8
+     - With the four group multiplexers in the base, tiles 1 and 2 shared no
+       clock above the base. 5% OCV on 165 to 250 ps of unshared latency left
+       10 to 19 ps of hold at FF, and the fix needed about 2,700 buffers per
+       tile, near 10% of cell area against the 8% limit.
+     - serious
+     - One functional spine with a pair multiplexer in the channel below each
+       pair, capture on ``test_clk0`` through the functional tree, inter-tile
+       skew of 20 ps at most, and hold at the tile inputs fixed once inside
+       the tile.
+     - flat timing script with inter-tile skew, hold-buffer share script
+   * - DR-9
+     - An injected word waits for an idle issue slot, and sustained traffic has
+       none, so an access that waited for the acknowledge held ``pready`` low
+       indefinitely.
+     - serious
+     - The write completes when the core latches the word into the channel's
+       pending register. Status shows it pending, a second injection to the
+       channel ends with ``pslverr``, and a sync release takes priority.
+     - ``+test=inject`` (injection during full traffic, then a second one to
+       the same channel)
+   * - DR-10
+     - In shift and capture the base's core and APB flip-flops share
+       ``tclk0`` through two unbalanced trees, and direct paths between them
+       missed hold by tens of picoseconds.
+     - minor
+     - Hold is repaired in all three modes.
+     - sign-off ``slack`` in shift and capture
+   * - DR-11
+     - Four test clocks in capture made 41N+1 paths between clocks at each
+       group boundary, which the crossings check would report as unlisted.
+     - minor
+     - Capture uses ``test_clk0`` alone, and the four test clocks are related.
+     - sign-off ``crossings`` in shift and capture
+   * - DR-12
+     - A 5 ns APB delay each way on a 5 ns test clock leaves no time for the
+       logic.
+     - minor
+     - The locked APB budgets hold in func only. Test modes take a share of
+       the test period.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` in shift and capture
+   * - DR-13
+     - 450 ps outside, 500 ps inside and 30 ps of uncertainty left 20 ps
+       against a setup time of 24 to 37 ps.
+     - minor
+     - Inside budgets of 480 ps and 380 ps, setup included.
+     - sign-off ``slack`` on the port paths
+   * - DR-14
+     - With the platform's 2 um halo, a 3 um strip held 348 buffers against
+       384, and a 5 um channel held three rows.
+     - minor
+     - Strips of 5 um, channels of 8 um, halos of 0.5 um at most, and rows
+       aligned.
+     - column placement, ``scripts/check_floorplan`` channel widths
+   * - DR-15
+     - Tester skew between the four test clock pins in capture added to the
+       inter-tile hold budget.
+     - minor
+     - None needed after DR-11, since capture uses ``test_clk0`` alone.
+     - sign-off ``slack`` (hold) in capture
+   * - DR-16
+     - The column's M7 spine and straps could cross the keep-out of each tile.
+     - minor
+     - The column blocks signal routing on M7 above each keep-out, and only
+       supply straps cross it.
+     - ``scripts/check_floorplan`` keep-out, at both levels
+   * - DR-17
+     - About 6,144 strip buffers and their taps put the column's own count near
+       29,000, which would distort the choice of N.
+     - minor
+     - Taps, fill, port buffers and channel cells are counted apart from the
+       base.
+     - cell counts recorded at the first synthesis and placement
+
+2. Second Review
+================
+
+A second review of the plan found the cases below. Each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A parked channel counted toward ``sync_ready`` even when the word after
+       its SYNC had not yet arrived. A release could then start that channel
+       later than the others.
+     - serious
+     - A channel counts only when it is parked and the word after its SYNC is
+       at its queue head. A SYNC must be followed by a word, a NOP if needed.
+     - ``+test=sync`` (one channel's word after SYNC is held back, and
+       ``sync_ready`` stays low until it arrives)
+   * - R2-2
+     - A write of the release delay during a pending release could move an
+       equality compare past its value, and every parked channel hung.
+     - serious
+     - The delay is copied into the release timer when a notification is
+       accepted. A write during a pending release applies from the next
+       notification, and the outcome of a write in the same cycle is specified
+       (Interface Specification, section Sync park and release).
+     - ``+test=sync`` (delay written during a pending release)
+   * - R2-3
+     - An injection of opcode 0x00 (NOP) or 0x01 (SYNC) had no consistent
+       outcome, because neither may be issued.
+     - minor
+     - Such an injection ends with ``pslverr`` and leaves the pending register
+       unchanged.
+     - ``+test=inject``
