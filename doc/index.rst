@@ -3,12 +3,10 @@ ICU Column Documentation
 =========================
 
 The instruction control unit column of the inference accelerator, in ASAP7 at
-1.0 GHz with staggered-clock full scan.
+1.0 GHz with staggered-clock full scan. The documents are listed below in
+reading order.
 
-.. toctree::
-   :maxdepth: 1
-
-   specification
-   interface
-   integration
-   design_review
+* `Specification <specification.rst>`_
+* `Interface Specification <interface.rst>`_
+* `Integration Notes <integration.rst>`_
+* `Design Review <design_review.rst>`_
