@@ -389,7 +389,9 @@ is high for a read. The slave starts a transfer at a ``pclk`` edge at which
 at that edge. ``paddr[1:0]`` is ignored.
 
 A local register answers with no wait state: ``pready`` is high in the first
-access cycle. A register on the core side is reached through a request and
+access cycle. Once raised, ``pready`` stays high, with ``prdata`` and
+``pslverr``, until the edge at which ``psel`` and ``penable`` are sampled high
+with it, which ends the transfer. A register on the core side is reached through a request and
 acknowledge handshake, and the transfer has wait states. When ``clk`` runs at
 least four times faster than ``pclk`` and the core is out of reset, a core
 transfer ends within twelve ``pclk`` cycles. The exact number is not fixed.

@@ -9,6 +9,7 @@ module icu_apb_regs
   input  logic        apb_reset,
   input  logic        scan_en,
   input  logic        psel,
+  input  logic        penable,
   input  logic        pwrite,
   input  logic [11:0] paddr,
   input  logic [31:0] pwdata,
@@ -37,6 +38,7 @@ module icu_apb_regs
   logic        local_error;
   logic [31:0] local_data;
   logic        start;
+  logic        taken;
   logic        waiting;
   logic        reading;
   logic        inject_low_write;
@@ -63,9 +65,10 @@ module icu_apb_regs
   end
 
   // Transfer start
-  // A transfer starts on psel alone while the slave is idle. pready comes
-  // from a register, so penable carries nothing that the slave needs.
+  // A transfer starts on psel alone while the slave is idle, so that an
+  // access phase left open across an APB reset is still served.
   assign start = psel & ~waiting & ~pready;
+  assign taken = pready & psel & penable;
   assign send  = start & hit_core & ~core_down;
 
   assign send_write   = pwrite;
@@ -90,6 +93,12 @@ module icu_apb_regs
         pready  <= 1'b1;
         pslverr <= reply_error;
         prdata  <= reading ? reply_data : 32'd0;
+      end
+    end else if (pready) begin
+      if (taken) begin
+        pready  <= 1'b0;
+        pslverr <= 1'b0;
+        prdata  <= '0;
       end
     end else if (start) begin
       waiting <= send;

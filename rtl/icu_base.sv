@@ -176,6 +176,7 @@ module icu_base
     .apb_reset    (apb_reset),
     .scan_en      (scan_en),
     .psel         (psel),
+    .penable      (penable),
     .pwrite       (pwrite),
     .paddr        (paddr),
     .pwdata       (pwdata),
