@@ -1,0 +1,91 @@
+# ============================================================================
+# tile.mk : tool commands of the tile flow
+# ============================================================================
+
+THREADS      ?= 6
+FLOW_HOME    ?= /opt/orfs/flow
+ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# SS libraries of every threshold flavour, RVT first for the time unit
+VT_TAGS      := R L SL
+VT_NAMES     := RVT LVT SLVT
+SLOW_LIBS    := $(foreach vt,$(VT_NAMES), \
+                  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# The platform's own bars, the scan flops and clock gates (kept for the swap
+# and the RTL's wrappers) and DFFHQx4, which has no scan twin
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+                  DFFASRHQN* DFFLQN* DHL* DLL*
+
+TILE_SYNTH_DIR := $(BUILD)/flow_tile/synth
+TILE_NETLIST   := $(TILE_SYNTH_DIR)/icu_tile.v
+
+$(TILE_NETLIST): $(TILE_RTL) constraints/tile.sdc tools/synth.tcl tools/tile.mk
+	mkdir -p $(TILE_SYNTH_DIR)
+	SYNTH_TOP=icu_tile SYNTH_OUT=$(TILE_SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/tile.sdc ICU_MODE=flow \
+	gatesyn --run-record $(TILE_SYNTH_DIR)/run.json tools/synth.tcl \
+	    > $(TILE_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(TILE_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|SDC-0" $(TILE_SYNTH_DIR)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PNR_EXE        := /usr/local/bin/laypnr
+TILE_WORK      := $(abspath $(BUILD))/flow_tile/orfs
+TILE_RESULTS   := $(TILE_WORK)/results/asap7/icu_tile/base
+TILE_PLACED_DB := $(TILE_RESULTS)/3_6_place_repair_timing.odb
+TILE_PLACED_DEF:= $(BUILD)/flow_tile/icu_tile_placed.def
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line
+# with the scan flops and clock gates freed for repair to size.
+PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+                  DFFASRHQN* DFFLQN* DHL* DLL*
+
+# -o keeps the flow from redoing synthesis over the netlist placed beside it
+TILE_ORFS       = ICU_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+                  WORK_HOME=$(TILE_WORK) \
+                  FLOW_HOME=$(FLOW_HOME) \
+                  OPENROAD_EXE=$(PNR_EXE) \
+                  NUM_CORES=$(THREADS) \
+                  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
+                  DONT_USE_CELLS="$(PNR_DONT_USE)" \
+                  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+# The flow tracks its own scripts but neither the netlist beside it nor the
+# hooks, so a stage whose such inputs are newer than its database is removed
+# first, and the flow restarts there.
+SYNTH_INPUTS     := $(TILE_NETLIST) constraints/tile.sdc
+FLOORPLAN_INPUTS := flow/tile/config.mk flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl
+PINS_INPUTS      := flow/tile/pins.tcl
+REPAIR_INPUTS    := flow/common/place_report.tcl
+
+restart = for input in $(2); do \
+            if [ $$input -nt $(TILE_RESULTS)/$(1).odb ]; then rm -f $(TILE_RESULTS)/$(1).odb; fi; \
+          done
+
+$(TILE_PLACED_DB): $(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PINS_INPUTS) $(REPAIR_INPUTS) \
+                   flow/tile/pdn.tcl flow/common/tapcell.tcl
+	mkdir -p $(TILE_RESULTS)
+	$(call restart,1_synth,$(SYNTH_INPUTS))
+	$(call restart,2_1_floorplan,$(FLOORPLAN_INPUTS))
+	$(call restart,2_4_floorplan_pdn,$(PINS_INPUTS))
+	$(call restart,3_6_place_repair_timing,$(REPAIR_INPUTS))
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp constraints/tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) place_repair_timing
+
+$(TILE_PLACED_DEF): $(TILE_PLACED_DB)
+	DB=$(TILE_PLACED_DB) DEF=$@ $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl \
+	    > $(BUILD)/flow_tile/write_def.log 2>&1 || { cat $(BUILD)/flow_tile/write_def.log; exit 1; }
