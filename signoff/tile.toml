@@ -4,3 +4,100 @@
 
 include = "signoff/tile.limits.toml"
 design  = "designs/tile.json"
+
+[files]
+synth = "build/flow_tile/synth/icu_tile.v"
+def   = "build/flow_tile/icu_tile.def"
+
+# One constraint file serves every mode; ICU_MODE picks the mode's clock,
+# case analysis and budgets.
+[[mode]]
+name = "func"
+sdc  = ["constraints/tile.sdc"]
+vars = { ICU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tile.sdc"]
+vars = { ICU_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/tile.sdc"]
+vars = { ICU_MODE = "capture" }
+
+# Port budgets of the tile, derived from the column's in the budget document.
+# Drivers and loads stand for the neighbours across a channel or side strip.
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name   = ["rst_in", "in_valid*", "in_word*", "scan_down_in*", "scan_up_in*", "scan_en_in", "test_mode_in"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["rst_out", "out_valid*", "out_word*", "scan_down_out*", "scan_up_out*", "scan_en_out", "test_mode_out"]
+load_ff = 3
+
+[[timing.port]]
+name    = ["ctrl_east*", "ctrl_west*"]
+load_ff = 2
+
+# Words, reset and the down chains
+[[timing.port]]
+name     = ["rst_in", "in_valid*", "in_word*", "scan_down_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name     = ["rst_in", "in_valid*", "in_word*", "scan_down_in*"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 4.57]
+
+[[timing.port]]
+name      = ["rst_out", "out_valid*", "out_word*", "scan_down_out*"]
+modes     = ["func"]
+output_ns = [-0.02, 0.50]
+
+[[timing.port]]
+name      = ["rst_out", "out_valid*", "out_word*", "scan_down_out*"]
+modes     = ["shift", "capture"]
+output_ns = [-0.02, 4.50]
+
+# Up chains, which end in a lockup latch
+[[timing.port]]
+name     = ["scan_up_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.77]
+
+[[timing.port]]
+name     = ["scan_up_in*"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 3.07]
+
+[[timing.port]]
+name      = ["scan_up_out*"]
+modes     = ["func"]
+output_ns = [-0.02, 0.30]
+
+[[timing.port]]
+name      = ["scan_up_out*"]
+modes     = ["capture"]
+output_ns = [-0.02, 2.00]
+
+[[timing.port]]
+name      = ["scan_up_out*"]
+modes     = ["shift"]
+output_ns = [-1.27, 2.00]
+
+# Slice controls
+[[timing.port]]
+name      = ["ctrl_east*", "ctrl_west*"]
+modes     = ["func"]
+output_ns = [-0.01, 0.46]
+
+[[timing.port]]
+name      = ["ctrl_east*", "ctrl_west*"]
+modes     = ["shift", "capture"]
+output_ns = [-0.01, 2.06]

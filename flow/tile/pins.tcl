@@ -1,0 +1,158 @@
+# ============================================================================
+# pins.tcl : tile pins by edge, in bit order, clear of the straps
+# ============================================================================
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set die    [$block getDieArea]
+set unit   [$block getDbUnitsPerMicron]
+set keep   [expr {round($::env(KEEPOUT_SIZE) * $unit)}]
+set corner [expr {round(0.54 * $unit)}]
+
+# ----------------------------------------------------------------------------
+# Pin sites
+# ----------------------------------------------------------------------------
+
+# Sites on one layer between lo and hi: every second track, skipping tracks
+# within one pitch of a supply strap on that layer.
+proc pin_sites {layer_name lo hi} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    set pitch [$layer getPitch]
+    set upright [expr {[$layer getDirection] eq "VERTICAL"}]
+    set tracks [expr {$upright ? [$grid getGridX] : [$grid getGridY]}]
+
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                if {$upright} {
+                    lappend straps [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+                } else {
+                    lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+                }
+            }
+        }
+    }
+
+    set sites {}
+    set last  -1000000000
+    foreach track $tracks {
+        if {$track < $lo || $track > $hi || $track - $last < 2 * $pitch} continue
+        set free 1
+        foreach strap $straps {
+            if {$track >= [lindex $strap 0] && $track <= [lindex $strap 1]} { set free 0; break }
+        }
+        if {!$free} continue
+        lappend sites [list $track $layer_name]
+        set last $track
+    }
+    return $sites
+}
+
+proc edge_sites {layers lo hi} {
+    set sites {}
+    foreach layer $layers { lappend sites {*}[pin_sites $layer $lo $hi] }
+    return [lsort -integer -index 0 $sites]
+}
+
+# Bits of a bus, lowest first, or the scalar port itself
+proc bits {name} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $name} { return [list $port] }
+        if {[regexp "^${name}\\\[(\[0-9\]+)\\\]\$" $port -> index]} {
+            lappend found [list $index $port]
+        }
+    }
+    if {![llength $found]} { error "pins: no port $name" }
+    return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+}
+
+# Spreads the slots evenly over the sites and places each slot's ports
+proc place_slots {edge slots sites} {
+    set count [llength $sites]
+    set need  [llength $slots]
+    puts "pins: $edge edge holds $need slots on $count sites"
+    if {$need > $count} { error "pins: $edge edge needs $need sites and has $count" }
+
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set die  [[ord::get_db_block] getDieArea]
+    for {set slot 0} {$slot < $need} {incr slot} {
+        lassign [lindex $sites [expr {($slot * $count) / $need + ($count / $need) / 2}]] at layer
+        foreach {side port} [lindex $slots $slot] {
+            if {$port eq ""} continue
+            switch $side {
+                south { set location [list [expr {double($at) / $unit}] 0] }
+                north { set location [list [expr {double($at) / $unit}] [expr {double([$die yMax]) / $unit}]] }
+                west  { set location [list 0 [expr {double($at) / $unit}]] }
+                east  { set location [list [expr {double([$die xMax]) / $unit}] [expr {double($at) / $unit}]] }
+            }
+            place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# North and south
+# ----------------------------------------------------------------------------
+
+# Each slot is one x for a south port and the north port above it. Channels
+# run west to east in order, with the clock, reset, test and chain ports in
+# the middle, between the west-bound and east-bound channels.
+set valid_in  [bits in_valid]
+set valid_out [bits out_valid]
+set word_in   [bits in_word]
+set word_out  [bits out_word]
+set channels  [llength $valid_in]
+set width     [expr {[llength $word_in] / $channels}]
+
+proc channel_slots {first last valid_in valid_out word_in word_out width} {
+    set slots {}
+    for {set channel $first} {$channel <= $last} {incr channel} {
+        lappend slots [list south [lindex $valid_in $channel] north [lindex $valid_out $channel]]
+        for {set bit [expr {$channel * $width}]} {$bit < ($channel + 1) * $width} {incr bit} {
+            lappend slots [list south [lindex $word_in $bit] north [lindex $word_out $bit]]
+        }
+    }
+    return $slots
+}
+
+set middle [list \
+    [list south clk          north ""] \
+    [list south rst_in       north rst_out] \
+    [list south scan_en_in   north scan_en_out] \
+    [list south test_mode_in north test_mode_out]]
+foreach up_in [bits scan_up_in] up_out [bits scan_up_out] {
+    lappend middle [list south $up_in north $up_out]
+}
+foreach down_out [bits scan_down_out] down_in [bits scan_down_in] {
+    lappend middle [list south $down_out north $down_in]
+}
+
+set buses  [list $valid_in $valid_out $word_in $word_out $width]
+set slots  [concat \
+    [channel_slots 0 [expr {$channels / 2 - 1}] {*}$buses] \
+    $middle \
+    [channel_slots [expr {$channels / 2}] [expr {$channels - 1}] {*}$buses]]
+
+# North pins stay west of the keep-out, and south pins share their x.
+set sites [edge_sites {M3 M5} [expr {[$die xMin] + $corner}] [expr {[$die xMax] - $keep - $corner}]]
+place_slots north-south $slots $sites
+
+# ----------------------------------------------------------------------------
+# West and east
+# ----------------------------------------------------------------------------
+
+set west_slots [lmap port [bits ctrl_west] { list west $port }]
+set east_slots [lmap port [bits ctrl_east] { list east $port }]
+
+set sites [edge_sites {M4 M6} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $corner}]]
+place_slots west $west_slots $sites
+
+# East pins stay below the keep-out.
+set sites [edge_sites {M4 M6} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $keep - $corner}]]
+place_slots east $east_slots $sites
