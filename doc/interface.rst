@@ -3,7 +3,7 @@ ICU Column: Interface Specification
 =======================================
 
 The ICU column takes instruction words from the fetch unit on N valid/credit
-channels (N = ``CHANNELS`` = 16), queues them in the base, issues at most one
+channels (N = ``CHANNELS`` = 20), queues them in the base, issues at most one
 word per channel per cycle and passes the issued words north through eight
 superlane tiles. Every tile decodes the words it holds into 48-bit slice
 controls on its east and west edges. This document gives everything that can be
@@ -403,7 +403,7 @@ reset (section 10), and an injection that section 9.5 refuses.
 9.2 Register map
 ----------------
 
-The register map is below. N is 16, so channel registers c = 0 to 15 exist.
+The register map is below. N is 20, so channel registers c = 0 to 19 exist.
 
 .. table::
 
@@ -429,7 +429,7 @@ ignored on writes.
    ==================  ======  ======================================================
    Register            Bits    Field
    ==================  ======  ======================================================
-   ``CONFIG``          7:0     N (16)
+   ``CONFIG``          7:0     N (20)
    ``CONFIG``          11:8    tiles (8)
    ``CONFIG``          15:12   queue depth (4)
    ``SYNC_DELAY``      7:0     release delay d, 0 to 255 cycles

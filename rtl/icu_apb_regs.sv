@@ -19,7 +19,7 @@ module icu_apb_regs
 
   output logic        send,
   output logic        send_write,
-  output logic [5:0]  send_address,
+  output logic [7:0]  send_address,
   output logic [7:0]  send_data,
   output logic [31:0] inject_low,
   input  logic        core_down,
@@ -72,7 +72,7 @@ module icu_apb_regs
   assign send  = start & hit_core & ~core_down;
 
   assign send_write   = pwrite;
-  assign send_address = {paddr[9:8], paddr[5:2]};
+  assign send_address = {paddr[9:8], paddr[7:2]};
   assign send_data    = pwdata[7:0];
 
   // Transfer state and response

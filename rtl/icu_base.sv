@@ -31,7 +31,7 @@ module icu_base
   output logic                            core_reset
 );
 
-  localparam int REQUEST_BITS  = 1 + 6 + 8 + 32;
+  localparam int REQUEST_BITS  = 1 + 8 + 8 + 32;
   localparam int RESPONSE_BITS = 1 + 32;
 
   logic                               apb_reset;
@@ -53,7 +53,7 @@ module icu_base
 
   logic                               send;
   logic                               send_write;
-  logic [5:0]                         send_address;
+  logic [7:0]                         send_address;
   logic [7:0]                         send_data;
   logic [31:0]                        inject_low;
   logic                               core_down;
@@ -219,7 +219,10 @@ module icu_base
 
   logic       write;
   logic [1:0] page;
-  logic [3:0] index;
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
+  logic [5:0] index;
+  logic [CHANNEL_BITS-1:0] channel;
   logic [7:0] data;
   logic       hit_delay;
   logic       hit_status;
@@ -228,9 +231,10 @@ module icu_base
   logic       legal_opcode;
   logic       refused;
 
-  assign write = request[46];
-  assign page  = request[45:44];
-  assign index = request[43:40];
+  assign write = request[48];
+  assign page  = request[47:46];
+  assign index = request[45:40];
+  assign channel = index[CHANNEL_BITS-1:0];
   assign data  = request[39:32];
 
   assign hit_delay   = (page == 2'd0) & (index[1:0] == 2'd1);
@@ -243,12 +247,12 @@ module icu_base
   assign overrun_clear = serve & write & hit_status & data[2];
 
   assign legal_opcode = (data != OP_NOP) & (data != OP_SYNC);
-  assign refused      = write & hit_inject & (~legal_opcode | inject_pending[index]);
+  assign refused      = write & hit_inject & (~legal_opcode | inject_pending[channel]);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_access
     logic selected;
 
-    assign selected       = serve & write & (index == 4'(c));
+    assign selected       = serve & write & (index == 6'(c));
     assign error_clear[c] = selected & hit_channel & data[6];
     assign inject_load[c] = selected & hit_inject & ~refused;
   end
@@ -262,7 +266,7 @@ module icu_base
     end else if (hit_status) begin
       reply[2:0] = {overrun, release_pending, sync_ready};
     end else if (hit_channel) begin
-      reply[31:0] = channel_status[index];
+      reply[31:0] = channel_status[channel];
     end
   end
 

@@ -5,7 +5,7 @@
 package icu_pkg;
 
   // Sizing
-  localparam int CHANNELS    = 16;
+  localparam int CHANNELS    = 20;
   localparam int HALF        = CHANNELS / 2;
   localparam int TILES       = 8;
   localparam int WORD_BITS   = 40;
