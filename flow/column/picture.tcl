@@ -1,0 +1,20 @@
+# ============================================================================
+# picture.tcl : layout picture of the placed column
+# ============================================================================
+
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $::env(TILE_LEF)
+read_def $::env(DEF)
+
+# Cells, tiles and the grid up to M6; signal nets and the upper grid would
+# hide them.
+save_image -resolution 0.1 \
+    -display_option {Nets/Signal false} \
+    -display_option {Layers/M7 false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
+    $::env(IMAGE)
