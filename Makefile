@@ -13,3 +13,52 @@ tile-synth: $(TILE_NETLIST)
 
 .PHONY: tile-place
 tile-place: $(TILE_PLACED_DEF)
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+FLOORPLAN_CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN_CASES = tests/cases/floorplan
+
+.PHONY: check-floorplan
+check-floorplan: $(TILE_PLACED_DEF)
+	FLOORPLAN_DEF=$(TILE_PLACED_DEF) FLOORPLAN_CONFIG=flow/tile/config.mk FLOORPLAN_STAGE=place \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/flow_tile/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(PASS|MISS|ERROR)|check_floorplan" $(BUILD)/flow_tile/check_floorplan.log; exit $$status
+
+# Each bad case must fail and name every miss that its .expect file lists.
+# Cases: DEF, settings, expected misses.
+FLOORPLAN_BAD = misplaced:flow/tile/config.mk \
+                truncated:flow/tile/config.mk \
+                misplaced:$(FLOORPLAN_CASES)/settings.mk:settings
+
+.PHONY: check-floorplan-test
+check-floorplan-test: check-floorplan
+	@for case in $(FLOORPLAN_BAD); do \
+	    def=$${case%%:*}; rest=$${case#*:}; config=$${rest%%:*}; expect=$${rest#*:}; \
+	    [ "$$expect" = "$$rest" ] && expect=$$def; \
+	    log=$(BUILD)/flow_tile/check_floorplan_$$expect.log; \
+	    if FLOORPLAN_DEF=$(FLOORPLAN_CASES)/$$def.def FLOORPLAN_CONFIG=$$config FLOORPLAN_STAGE=place \
+	        $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	        echo "FAIL  floorplan case $$expect passed the check"; exit 1; fi; \
+	    while read -r line; do \
+	        grep -qF -- "$$line" $$log || { echo "FAIL  floorplan case $$expect: no '$$line'"; exit 1; }; \
+	    done < $(FLOORPLAN_CASES)/$$expect.expect; \
+	    echo "PASS  floorplan case $$expect fails as expected"; \
+	done
+
+# ============================================================================
+# Early sign-off and CI
+# ============================================================================
+
+.PHONY: tile-early
+tile-early: $(TILE_PLACED_DEF)
+	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF)
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) tile-synth
+	$(MAKE) tile-place
+	$(MAKE) check-floorplan-test
+	$(MAKE) tile-early

@@ -13,9 +13,9 @@ set corner [expr {round(0.54 * $unit)}]
 # Pin sites
 # ----------------------------------------------------------------------------
 
-# Sites on one layer between lo and hi: every second track, skipping tracks
+# Sites on one layer between lo and hi: every step-th track, skipping tracks
 # within one pitch of a supply strap on that layer.
-proc pin_sites {layer_name lo hi} {
+proc pin_sites {layer_name step lo hi} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid  [$block findTrackGrid $layer]
@@ -40,7 +40,7 @@ proc pin_sites {layer_name lo hi} {
     set sites {}
     set last  -1000000000
     foreach track $tracks {
-        if {$track < $lo || $track > $hi || $track - $last < 2 * $pitch} continue
+        if {$track < $lo || $track > $hi || $track - $last < $step * $pitch} continue
         set free 1
         foreach strap $straps {
             if {$track >= [lindex $strap 0] && $track <= [lindex $strap 1]} { set free 0; break }
@@ -52,9 +52,10 @@ proc pin_sites {layer_name lo hi} {
     return $sites
 }
 
+# Sites of several {layer step} pairs, in order along the edge
 proc edge_sites {layers lo hi} {
     set sites {}
-    foreach layer $layers { lappend sites {*}[pin_sites $layer $lo $hi] }
+    foreach pair $layers { lappend sites {*}[pin_sites {*}$pair $lo $hi] }
     return [lsort -integer -index 0 $sites]
 }
 
@@ -72,6 +73,32 @@ proc bits {name} {
     return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
 }
 
+# A pin of the layer's least width and three pitches deep, which meets the
+# least area of M3 to M6, on the edge at the given track. The shape is drawn
+# directly, because place_pin moves pins off tracks next to straps that reach
+# the edge, which would part an in/out pair.
+proc make_pin {port side layer_name track} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set width [$layer getWidth]
+    set half  [expr {$width / 2}]
+    set depth [expr {3 * [$layer getPitch]}]
+
+    switch $side {
+        south { set box [list [expr {$track - $half}] [$die yMin] [expr {$track + $half}] [expr {[$die yMin] + $depth}]] }
+        north { set box [list [expr {$track - $half}] [expr {[$die yMax] - $depth}] [expr {$track + $half}] [$die yMax]] }
+        west  { set box [list [$die xMin] [expr {$track - $half}] [expr {[$die xMin] + $depth}] [expr {$track + $half}]] }
+        east  { set box [list [expr {[$die xMax] - $depth}] [expr {$track - $half}] [$die xMax] [expr {$track + $half}]] }
+    }
+
+    set bterm [$block findBTerm $port]
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$box
+    $bpin setPlacementStatus FIRM
+}
+
 # Spreads the slots evenly over the sites and places each slot's ports
 proc place_slots {edge slots sites} {
     set count [llength $sites]
@@ -79,19 +106,10 @@ proc place_slots {edge slots sites} {
     puts "pins: $edge edge holds $need slots on $count sites"
     if {$need > $count} { error "pins: $edge edge needs $need sites and has $count" }
 
-    set unit [[ord::get_db_block] getDbUnitsPerMicron]
-    set die  [[ord::get_db_block] getDieArea]
     for {set slot 0} {$slot < $need} {incr slot} {
-        lassign [lindex $sites [expr {($slot * $count) / $need + ($count / $need) / 2}]] at layer
+        lassign [lindex $sites [expr {($slot * $count) / $need + ($count / $need) / 2}]] track layer
         foreach {side port} [lindex $slots $slot] {
-            if {$port eq ""} continue
-            switch $side {
-                south { set location [list [expr {double($at) / $unit}] 0] }
-                north { set location [list [expr {double($at) / $unit}] [expr {double([$die yMax]) / $unit}]] }
-                west  { set location [list 0 [expr {double($at) / $unit}]] }
-                east  { set location [list [expr {double([$die xMax]) / $unit}] [expr {double($at) / $unit}]] }
-            }
-            place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+            if {$port ne ""} { make_pin $port $side $layer $track }
         }
     }
 }
@@ -140,19 +158,22 @@ set slots  [concat \
     [channel_slots [expr {$channels / 2}] [expr {$channels - 1}] {*}$buses]]
 
 # North pins stay west of the keep-out, and south pins share their x.
-set sites [edge_sites {M3 M5} [expr {[$die xMin] + $corner}] [expr {[$die xMax] - $keep - $corner}]]
+set sites [edge_sites {{M3 2} {M5 2}} [expr {[$die xMin] + $corner}] [expr {[$die xMax] - $keep - $corner}]]
 place_slots north-south $slots $sites
 
 # ----------------------------------------------------------------------------
 # West and east
 # ----------------------------------------------------------------------------
 
+# A side edge of the outline that the utilization sets holds 24N pins only
+# with a pin on every M4 track, so M4 pins take one track and M6 pins, which
+# lie between the straps, two.
 set west_slots [lmap port [bits ctrl_west] { list west $port }]
 set east_slots [lmap port [bits ctrl_east] { list east $port }]
 
-set sites [edge_sites {M4 M6} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $corner}]]
+set sites [edge_sites {{M4 1} {M6 2}} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $corner}]]
 place_slots west $west_slots $sites
 
 # East pins stay below the keep-out.
-set sites [edge_sites {M4 M6} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $keep - $corner}]]
+set sites [edge_sites {{M4 1} {M6 2}} [expr {[$die yMin] + $corner}] [expr {[$die yMax] - $keep - $corner}]]
 place_slots east $east_slots $sites
