@@ -27,8 +27,10 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/icu_tile_fast.lib
 # ============================================================================
 
 # DIE_AREA and CORE_AREA come from the tile outline (outline.tcl), with no
-# core margin, so that rows fill the die.
+# core margin, so that rows fill the die. The tiles are placed by script,
+# and the macro halo is the one the script gives them.
 export FOOTPRINT_TCL      = $(abspath $(COLUMN_FLOW)/floorplan.tcl)
+export MACRO_PLACE_HALO   = 0.486 0.27
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en
 export TAPCELL_TCL        = $(abspath $(COLUMN_FLOW)/tapcell.tcl)

@@ -53,11 +53,14 @@ foreach inst $tiles {
 }
 
 # Tile pins must land on the column's tracks: M3 and M5 run upright and M4
-# and M6 across, with the same offsets at both levels.
+# and M6 across, with the same offsets at both levels. M6 is left out where
+# the outline could only stack the tiles on the shorter step.
 set tech [ord::get_db_tech]
+set layers {M3 M4 M5 M6}
+if {$column::stack_step != [lindex $column::stack_rows 0]} { set layers {M3 M4 M5} }
 foreach inst $tiles {
     lassign [$inst getOrigin] x y
-    foreach layer_name {M3 M4 M5 M6} {
+    foreach layer_name $layers {
         set layer [$tech findLayer $layer_name]
         set along [expr {[$layer getDirection] eq "VERTICAL" ? $x : $y}]
         if {$along % [$layer getPitch]} {

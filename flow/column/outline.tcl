@@ -43,12 +43,12 @@ proc column::tile_outline {lef} {
 # Plan
 # ----------------------------------------------------------------------------
 
-# Sets tile_rows, channel_rows, base_rows, die_width and die_height for a tile
-# of the given size in microns, and returns the die.
+# Sets tile_rows, channel_rows, base_rows, stack_step, die_width and
+# die_height for a tile of the given size in microns, and returns the die.
 proc column::plan {tile_width tile_height} {
     foreach name {site_width row_height tile_count base_area channel_least channel_most
                   stack_rows top_rows strip_sites tile_rows channel_rows base_rows
-                  die_width die_height} {
+                  stack_step die_width die_height} {
         variable $name
     }
 
@@ -68,8 +68,9 @@ proc column::plan {tile_width tile_height} {
         if {$channel_rows} break
     }
     if {!$channel_rows} { error "outline: no channel fits a tile of $tile_rows rows" }
+    set stack_step $step
     if {$step != [lindex $stack_rows 0]} {
-        puts "outline: tiles stacked on $step rows, side pins on M6 are off the column's tracks"
+        puts stderr "outline: tiles stacked on $step rows, side pins on M6 are off the column's tracks"
     }
 
     # Least base that holds its area and puts tile 0 on a stack step

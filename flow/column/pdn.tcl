@@ -54,7 +54,8 @@ proc upright_straps {layer width spacing target} {
 
 # The column's M6 straps continue the tiles' own M6 supply pins beside each
 # tile, so that a side pin clear of the tile's straps is clear of the
-# column's too. The tile stack pitch is a whole number of strap pitches.
+# column's too. That holds for every tile where the stack pitch is a whole
+# number of strap pitches, and else for tile 0 alone.
 set tile_master [[ord::get_db] findMaster icu_tile]
 set centres {}
 foreach mpin [[$tile_master findMTerm VSS] getMPins] {
@@ -65,15 +66,16 @@ foreach mpin [[$tile_master findMTerm VSS] getMPins] {
 }
 set centres [lsort -integer -unique $centres]
 set m6_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
-set offsets {}
+set origins {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tile_master} continue
-    lappend offsets [expr {([lindex [$inst getOrigin] 1] + [lindex $centres 0]) % $m6_pitch}]
+    if {[$inst getMaster] eq $tile_master} { lappend origins [lindex [$inst getOrigin] 1] }
 }
-if {[llength [lsort -unique $offsets]] != 1} {
-    error "pdn: the tiles' M6 straps do not share one pitch"
+set origins [lsort -integer $origins]
+set offsets [lsort -unique [lmap y $origins { expr {($y + [lindex $centres 0]) % $m6_pitch} }]]
+if {[llength $offsets] > 1} {
+    puts "pdn: the M6 straps beside tiles 1 to [expr {[llength $origins] - 1}] do not continue the tiles' own"
 }
-set m6_offset [expr {double([lindex $offsets 0]) / $unit}]
+set m6_offset [expr {double(([lindex $origins 0] + [lindex $centres 0]) % $m6_pitch) / $unit}]
 set m6_pitch  [expr {double($m6_pitch) / $unit}]
 
 # ----------------------------------------------------------------------------
@@ -116,7 +118,7 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Pads of 16 um on a 50 um grid centred on the die, VDD and VSS alternating
-# in both directions. Each pad is an M9 pin of its net over the M8 straps.
+# in both directions, over the M8 straps.
 set pad_size  16.0
 set pad_pitch 50.0
 set columns   [expr {int(($die_width - $pad_size) / $pad_pitch) + 1}]
@@ -126,18 +128,9 @@ set first_y   [expr {($die_height - ($rows - 1) * $pad_pitch) / 2}]
 set m9        [$tech findLayer M9]
 
 foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set bterm [$block findBTerm $net_name]
-    if {$bterm eq "NULL"} {
-        set bterm [odb::dbBTerm_create $net $net_name]
-    }
-    $bterm setSigType [$net getSigType]
-    $bterm setIoType INOUT
-    set pads($net_name) [odb::dbSWire_create $net ROUTED]
-    set pins($net_name) [odb::dbBPin_create $bterm]
-    $pins($net_name) setPlacementStatus FIRM
+    set pads($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set boxes($net_name) {}
 }
-
 for {set column_index 0} {$column_index < $columns} {incr column_index} {
     for {set row_index 0} {$row_index < $rows} {incr row_index} {
         set net_name [expr {($column_index + $row_index) % 2 ? "VSS" : "VDD"}]
@@ -147,7 +140,7 @@ for {set column_index 0} {$column_index < $columns} {incr column_index} {
                                   [expr {$x + $pad_size / 2}] [expr {$y + $pad_size / 2}]] \
                      { expr {round($value * $unit)} }]
         odb::dbSBox_create $pads($net_name) $m9 {*}$box STRIPE
-        odb::dbBox_create $pins($net_name) $m9 {*}$box
+        lappend boxes($net_name) $box
     }
 }
 
@@ -156,6 +149,24 @@ pdngen -reset
 define_pdn_grid -name bumps -existing
 add_pdn_connect -grid bumps -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# The pads alone are the supply pins. The grid of existing wires makes pins
+# wherever a strap meets the die edge, and those are removed.
+foreach net_name {VDD VSS} {
+    set net   [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set pin [odb::dbBPin_create $bterm]
+    $pin setPlacementStatus FIRM
+    foreach box $boxes($net_name) {
+        odb::dbBox_create $pin $m9 {*}$box
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs

@@ -10,11 +10,9 @@ foreach flavour {R L SL} {
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 
-# Cells, tiles and the grid up to M6; signal nets and the upper grid would
-# hide them.
+# Cells and tiles, with the nets and the supply grid hidden
 save_image -resolution 0.1 \
     -display_option {Nets/Signal false} \
-    -display_option {Layers/M7 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/M9 false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
     $::env(IMAGE)
