@@ -64,6 +64,10 @@ set controls      [get_ports {ctrl_west[*] ctrl_east[*]}]
 set test_inputs   [get_ports {scan_en_in test_mode_in}]
 set test_outputs  [get_ports {scan_en_out test_mode_out}]
 
+foreach group {word_inputs word_outputs chain_inputs chain_outputs controls test_inputs test_outputs} {
+    if {![llength [set $group]]} { error "tile.sdc: no port matches $group" }
+}
+
 # Every data input comes across a channel from the BUFx2 port buffer of the
 # tile or base below (or above, for scan_down_in).
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \

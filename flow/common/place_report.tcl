@@ -78,3 +78,45 @@ foreach corner {slow fast} {
     puts $report [format "%-28s %10.1f" "hold WNS $corner (ps)"  [worst_slack -min -corner $corner]]
 }
 close $report
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The flow stops here on an unconstrained endpoint, a port without a delay,
+# an unclocked register, a loop, an illegal placement or an instance whose
+# supply pins are open.
+set failures {}
+
+# Scan inputs stay open until the chains are stitched after global
+# placement, and are the only gaps allowed until then.
+with_output_to_variable gaps { check_setup -verbose }
+set warning ""
+set open_scan 0
+foreach line [split $gaps "\n"] {
+    if {[string match "Warning:*" $line]} {
+        set warning $line
+    } elseif {[regexp {^\s+(\S+)/SI$} $line -> scan_flop]
+              && [[[$block findInst $scan_flop] findITerm SI] getNet] eq "NULL"} {
+        incr open_scan
+    } elseif {[string trim $line] ne ""} {
+        puts "$warning\n$line"
+        lappend failures "the constraints leave gaps ($warning)"
+    }
+}
+puts "place checks: $open_scan scan inputs wait for stitching"
+
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supply }
+    }
+}
+if {$open_supply} { lappend failures "$open_supply supply pins are open" }
+
+if {[catch {check_placement -verbose} message]} { lappend failures "illegal placement: $message" }
+
+if {[llength $failures]} {
+    error "place checks: [join [lsort -unique $failures] {; }]"
+}
+puts "place checks: constraints, supply pins and placement are clean"

@@ -1,0 +1,205 @@
+# ============================================================================
+# column.sdc : ICU column constraints, all modes
+# ============================================================================
+
+# ICU_MODE picks the sign-off mode. The flow runs "flow", which is func with
+# scan_en and test_mode left free, so that shift paths get the same hold
+# repair as the functional ones.
+if {![info exists ::env(ICU_MODE)] || $::env(ICU_MODE) ni {func shift capture flow}} {
+    error "column.sdc: ICU_MODE must be func, shift, capture or flow"
+}
+set mode $::env(ICU_MODE)
+set functional [expr {$mode in {func flow}}]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$functional} {
+    create_clock -name clk  -period 1000  [get_ports clk]
+    create_clock -name pclk -period 10000 [get_ports pclk]
+} else {
+    #                                            rise   fall
+    create_clock -name tclk0 -period 5000 -waveform {   0 2500} [get_ports test_clk0]
+}
+if {$mode eq "shift"} {
+    create_clock -name tclk1 -period 5000 -waveform {1250 3750} [get_ports test_clk1]
+    create_clock -name tclk2 -period 5000 -waveform {2500 5000} [get_ports test_clk2]
+    create_clock -name tclk3 -period 5000 -waveform {3750 6250} [get_ports test_clk3]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# Driven by the chip's clock tree, which ends in a BUFx8 at each port.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk test_clk*}]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# Both test controls are static within a mode, so each mode holds them.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# The tester stops the clocks that a mode does not use, low.
+set stopped [dict create func {test_clk0 test_clk1 test_clk2 test_clk3} shift {clk pclk} \
+                         capture {clk pclk test_clk1 test_clk2 test_clk3}]
+if {[dict exists $stopped $mode]} {
+    set_case_analysis 0 [get_ports [dict get $stopped $mode]]
+}
+
+# A tile's timing view carries no constant through its scan_en and
+# test_mode feedthroughs, so each mode also holds the tiles' copies. These
+# reach the next tile and the pair mux selects, so each pair in shift takes
+# its own test clock and not the spine's as well.
+set feedthroughs [dict create func {0 0} shift {1 1} capture {1 0}]
+if {[dict exists $feedthroughs $mode]} {
+    lassign [dict get $feedthroughs $mode] test_mode_value scan_en_value
+    set_case_analysis $test_mode_value [get_pins {gen_tile[*].u_tile/test_mode_out}]
+    set_case_analysis $scan_en_value   [get_pins {gen_tile[*].u_tile/scan_en_out}]
+}
+
+# The flow leaves both controls free, and their copies pass through every
+# tile within a cycle. They only change while all clocks are stopped, so no
+# path from them is timed there.
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports {test_mode scan_en}]
+}
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Crossings and resets
+# ============================================================================
+
+if {$functional} {
+    # clk and pclk are asynchronous. Every crossing goes through a
+    # synchronizer or holds its data until a synchronized request, which
+    # takes two cycles of the receiving clock, so one core cycle bounds the
+    # settling of each crossing path with a cycle to spare.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
+
+# Both resets are asserted asynchronously and reach only their two-flop
+# synchronizers. One core cycle keeps the pin-to-synchronizer wires short, so
+# every first stage sees the same edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+set fetch_inputs   [get_ports {fetch_valid[*] fetch_word[*]}]
+set sync_input     [get_ports sync_notify]
+set credit_outputs [get_ports {fetch_credit[*] sync_ready}]
+set controls       [get_ports {ctrl_west[*] ctrl_east[*]}]
+set apb_inputs     [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs    [get_ports {prdata[*] pready pslverr}]
+set scan_inputs    [get_ports {scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+set test_inputs    [get_ports {test_mode scan_en}]
+set core_reset     [get_ports rst_n]
+set apb_reset      [get_ports presetn]
+
+foreach group {fetch_inputs sync_input credit_outputs controls apb_inputs apb_outputs
+               scan_inputs scan_outputs test_inputs core_reset apb_reset} {
+    if {![llength [set $group]]} { error "column.sdc: no port matches $group" }
+}
+
+# Every data input is driven by a BUFx4 port buffer of the neighbouring unit.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+    [concat $fetch_inputs $sync_input $apb_inputs $scan_inputs $test_inputs $core_reset $apb_reset]
+
+# Outputs drive up to 20 um of wire (3.5 fF) and a receiving port buffer
+# (0.5 fF) in the neighbouring unit.
+set_load 4 [concat $credit_outputs $controls $apb_outputs $scan_outputs]
+
+# ============================================================================
+# Budgets
+# ============================================================================
+
+# Delays in ps from the mean register clock. In func the fetch, sync, credit,
+# control and APB budgets are the specification's. The scan ports idle in
+# func and get half the core cycle. In both test modes the tester drives and
+# strobes every port within the 5 ns test cycle, and each way takes 40% of
+# it, which leaves 3 ns inside for paths that meet 1 ns in func.
+#
+#                    clock          max     min
+set budgets [dict create \
+    fetch_in   [dict create func {clk   450 0}  test {tclk0 2000 0}] \
+    sync_in    [dict create func {clk   550 0}  test {tclk0 2000 0}] \
+    credit_out [dict create func {clk   450 0}  test {tclk0 2000 0}] \
+    control    [dict create func {clk   400 0}  test {tclk0 2000 0}] \
+    apb_in     [dict create func {pclk 5000 0}  test {tclk0 2000 0}] \
+    apb_out    [dict create func {pclk 5000 0}  test {tclk0 2000 0}] \
+    scan_in    [dict create func {clk   500 0}  test {tclk0 2000 0}] \
+    scan_out   [dict create func {clk   500 0}  test {tclk0 2000 0}] \
+    test_in    [dict create func {clk   250 0}  test {tclk0 1250 0}] \
+    core_reset [dict create func {clk     0 0}  test {tclk0    0 0}] \
+    apb_reset  [dict create func {pclk    0 0}  test {tclk0    0 0}] \
+]
+set budget_mode [expr {$functional ? "func" : "test"}]
+
+set launch [dict create]
+foreach clock [expr {$functional ? {clk pclk} : $mode eq "shift" ? {tclk0 tclk1 tclk2 tclk3} : {tclk0}}] {
+    dict set launch $clock [at_mean_arrival $clock]
+}
+
+# The resets' delays only give their synchronizer paths a clock; the bound
+# above replaces the check.
+foreach {group ports} [list fetch_in $fetch_inputs sync_in $sync_input apb_in $apb_inputs \
+                            scan_in $scan_inputs test_in $test_inputs \
+                            core_reset $core_reset apb_reset $apb_reset] {
+    lassign [dict get $budgets $group $budget_mode] clock late early
+    set_input_delay {*}[dict get $launch $clock] -max $late  $ports
+    set_input_delay {*}[dict get $launch $clock] -min $early $ports
+}
+
+foreach {group ports} [list credit_out $credit_outputs apb_out $apb_outputs scan_out $scan_outputs] {
+    lassign [dict get $budgets $group $budget_mode] clock late early
+    set_output_delay {*}[dict get $launch $clock] -max $late  $ports
+    set_output_delay {*}[dict get $launch $clock] -min $early $ports
+}
+
+# In shift each tile pair's controls leave on that pair's test clock, so
+# tile k's bits are timed against tclk(k/2).
+if {$mode eq "shift"} {
+    set tiles    8
+    set per_tile [expr {[llength $controls] / (2 * $tiles)}]
+    for {set tile 0} {$tile < $tiles} {incr tile} {
+        set clock tclk[expr {$tile / 2}]
+        set bits {}
+        for {set bit [expr {$tile * $per_tile}]} {$bit < ($tile + 1) * $per_tile} {incr bit} {
+            lappend bits "ctrl_west\[$bit\]" "ctrl_east\[$bit\]"
+        }
+        lassign [dict get $budgets control test] unused late early
+        set_output_delay {*}[dict get $launch $clock] -max $late  [get_ports $bits]
+        set_output_delay {*}[dict get $launch $clock] -min $early [get_ports $bits]
+    }
+} else {
+    lassign [dict get $budgets control $budget_mode] clock late early
+    set_output_delay {*}[dict get $launch $clock] -max $late  $controls
+    set_output_delay {*}[dict get $launch $clock] -min $early $controls
+}
