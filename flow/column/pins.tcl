@@ -95,16 +95,15 @@ proc make_pin {port side layer_name track} {
 }
 
 # Places ports in the given order, each on the free site nearest its target.
-# Sites are taken in rising order, and two pins on one layer keep two tracks
-# apart. A target of "" lies just past the previous pin.
-proc place_in_order {side ports targets sites} {
+# Sites are taken in rising order, and two pins on one layer keep the given
+# number of tracks apart. A target of "" lies just past the previous pin.
+proc place_in_order {side ports targets sites steps} {
     set count [llength $sites]
     set need  [llength $ports]
     if {$need > $count} { error "pins: $side edge needs $need sites and has $count" }
 
-    foreach site $sites {
-        set layer [lindex $site 1]
-        set pitch($layer) [[[ord::get_db_tech] findLayer $layer] getPitch]
+    foreach {layer step} $steps {
+        set spacing($layer) [expr {$step * [[[ord::get_db_tech] findLayer $layer] getPitch]}]
     }
 
     set next 0
@@ -114,7 +113,7 @@ proc place_in_order {side ports targets sites} {
         set best -1
         for {set index $next} {$index < $count - ($need - 1)} {incr index} {
             lassign [lindex $sites $index] track layer
-            if {[info exists last($layer)] && $track - $last($layer) < 2 * $pitch($layer)} continue
+            if {[info exists last($layer)] && $track - $last($layer) < $spacing($layer)} continue
             if {$target eq ""} { set best $index; break }
             if {$best < 0 || abs($track - $target) < abs([lindex $sites $best 0] - $target)} {
                 set best $index
@@ -207,7 +206,7 @@ set order [concat \
     [channel_ports [expr {$channels / 2}] [expr {$channels - 1}]]]
 
 set sites [edge_tracks south {M3 M5} [expr {[$die xMin] + $edge_margin}] [expr {[$die xMax] - $edge_margin}]]
-place_in_order south [dict keys $order] [dict values $order] $sites
+place_in_order south [dict keys $order] [dict values $order] $sites {M3 2 M5 2}
 
 # ----------------------------------------------------------------------------
 # West edge of the base
@@ -225,14 +224,15 @@ set targets {}
 for {set index 0} {$index < [llength $ports]} {incr index} {
     lappend targets [expr {[lindex $sites 0 0] + ($index + 0.5) * $step}]
 }
-place_in_order west $ports $targets $sites
+place_in_order west $ports $targets $sites {M4 2 M6 2}
 
 # ----------------------------------------------------------------------------
 # Slice controls beside their tiles
 # ----------------------------------------------------------------------------
 
 # Control bit j of tile k leaves the column level with the tile's own pin, so
-# that the strip buffer between them sits in one row.
+# that the strip buffer between them sits in one row. As at the tile, M4 pins
+# may take every track and M6 pins every second one.
 set west_bits [bits ctrl_west]
 set east_bits [bits ctrl_east]
 set side_bits [expr {[llength $west_bits] / [llength $tiles]}]
@@ -249,6 +249,7 @@ foreach tile $tiles {
         }
         set order [lsort -integer -index 1 [lmap port $ports target $targets { list $port $target }]]
         set sites [edge_tracks $side {M4 M6} [$box yMin] [$box yMax]]
-        place_in_order $side [lmap item $order { lindex $item 0 }] [lmap item $order { lindex $item 1 }] $sites
+        place_in_order $side [lmap item $order { lindex $item 0 }] [lmap item $order { lindex $item 1 }] \
+            $sites {M4 1 M6 2}
     }
 }
