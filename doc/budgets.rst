@@ -1,0 +1,282 @@
+==============================
+ICU Column: Budgets and Sizes
+==============================
+
+The superlane tile is sized from its first synthesis and placement at
+N = 20, and its port budgets are derived from the column's. Both follow
+from the requirements of 58% utilization at the final database, a 2:1
+outline and a 1.0 GHz core clock at SS with 5% OCV. The constraint files
+``constraints/tile.sdc`` and ``constraints/column.sdc`` carry the numbers
+given here.
+
+1. Tile Outline
+===============
+
+1.1 Synthesized size
+--------------------
+
+The first synthesis of the tile at SS gave the figures below.
+
+.. table::
+
+   ===============  =======
+   Item             N = 20
+   ===============  =======
+   cells            7,369
+   flip-flops       2,381
+   cell area (um2)  1,103.4
+   ===============  =======
+
+The area grows by about 54.8 um2 per channel (884.2 um2 at N = 16).
+
+1.2 Growth to the final database
+--------------------------------
+
+Scan twins and port buffers add more to this tile than the 15 to 25% that a
+logic block usually gains, because the tile has 2,639 ports for 7,369 cells.
+The growth was measured at placement and estimated beyond it, as listed
+below.
+
+.. table::
+
+   ==========================================  ===========  =========
+   Step                                        Area (um2)   Source
+   ==========================================  ===========  =========
+   synthesized cells                           1,103.4      synthesis
+   SDFH in place of DFFHQN, 2,381 times 0.073  +173.6       library
+   port buffers, 2,604 BUFx2                   +227.9       library
+   sizing and repair at placement              -22.2        placement
+   placed cells                                1,482.7      placement
+   taps                                        +14.2        placement
+   clock tree, repair after the tree (4%)      +50          estimate
+   final cells and taps                        about 1,547  estimate
+   ==========================================  ===========  =========
+
+1.3 Outline
+-----------
+
+At 58% the final cells need 2,667 um2 besides the 100 um2 keep-out, which
+at 2:1 gives 73.0 x 36.5 um. The outline is rounded up to an even number of
+rows, so that all eight tiles share one row parity in the column.
+
+.. table::
+
+   =================================  ================
+   Figure                             Value
+   =================================  ================
+   outline                            74.52 x 37.26 um
+   rows and sites                     138 x 1,380
+   core margin                        none
+   area less the keep-out             2,676.6 um2
+   utilization at placement           55.9%
+   utilization at the final database  57.8% (estimate)
+   =================================  ================
+
+The synthesized cells fill 41.2% of the area less the keep-out, below the
+48% of the first plan, because that rule assumed 15 to 25% of growth where
+this tile grows by 40%. The outline is derived again if the final
+utilization lands outside 57% to 59%.
+
+1.4 Keep-out, rows and grid
+---------------------------
+
+The 10 x 10 um keep-out at the northeast corner is a placement blockage and
+a routing blockage on M1 to M6. Rows that reach into it are cut back to its
+west side, so taps and the M1 and M2 rails stop there, and the M5 and M6
+straps that would cross it end at its edge. Taps stand 20 um apart in each
+row. The M5 straps run north to south and the M6 straps east to west, each
+a VDD and VSS pair on a 5.4 um pitch, and the M6 straps are the tile's
+supply pins.
+
+2. Pin Capacity
+===============
+
+2.1 Pin sites
+-------------
+
+A pin site is a routing track at the edge that no strap covers, kept one
+pitch clear of the strap on each side. North and south pins use every
+second M3 and M5 track. West and east pins use every M4 track and every
+second M6 track. The densities that follow are listed below.
+
+.. table::
+
+   =====  =====  ==========  ==============  ============
+   Layer  Edges  Pitch (um)  Tracks per pin  Sites per um
+   =====  =====  ==========  ==============  ============
+   M3     N, S   0.036       2               13.9
+   M5     N, S   0.048       2               9.6 (straps)
+   M4     W, E   0.048       1               20.8
+   M6     W, E   0.064       2               6.7 (straps)
+   =====  =====  ==========  ==============  ============
+
+North and south edges hold about 22.9 sites per um, and the side edges
+27.5. Each edge keeps 0.54 um clear at its corners.
+
+2.2 Capacity as a function of N
+-------------------------------
+
+With W and H the outline in um, the capacities are as follows.
+
+.. table::
+
+   =====  ===========  ================
+   Edge   Pins needed  Sites
+   =====  ===========  ================
+   north  41N + 19     22.9 (W - 11.08)
+   south  41N + 20     22.9 (W - 11.08)
+   west   24N          27.5 (H - 1.08)
+   east   24N          27.5 (H - 11.08)
+   =====  ===========  ================
+
+South pins share the x of the north pins above them, so the south edge
+keeps to the north edge's span. The outline of section 1 grows with N, and
+the table below gives the need against the sites at each N.
+
+.. table::
+
+   ==  =============  ===========  ==============  ================  =========
+   N   Outline (um)   North        East, 2 tracks  East, M4 1 track  West
+   ==  =============  ===========  ==============  ================  =========
+   12  59.40 x 29.70  511 / 1,107  288 / 314       288 / 512         288 / 787
+   14  63.72 x 31.86  593 / 1,205  336 / 351       336 / 571         336 / 846
+   16  66.96 x 33.48  675 / 1,280  384 / 378       384 / 616         384 / 891
+   18  71.28 x 35.64  757 / 1,379  432 / 414       432 / 675         432 / 950
+   20  74.52 x 37.26  839 / 1,453  480 / 442       480 / 720         480 / 995
+   ==  =============  ===========  ==============  ================  =========
+
+The east edge is the tightest. With two tracks a pin on M4 it cannot hold
+24N pins from N = 16 on, and a tile tall enough for it (39.2 um at N = 20)
+would finish near 52%. One track a pin on M4 holds the pins of every N from
+12 to 20 with half the sites to spare. The placed tile at N = 20 has 1,451
+north and south sites, 995 west and 722 east.
+
+3. Timing Budgets
+=================
+
+3.1 Terms
+---------
+
+Budgets count in ps from the mean clock arrival at the registers of each
+level. The terms below enter the derivation.
+
+.. table::
+
+   ===========================================  ========  ========
+   Term                                         Max (ps)  Min (ps)
+   ===========================================  ========  ========
+   core period T                                1,000
+   test period                                  5,000
+   setup and hold uncertainty                   30        10
+   channel between tiles, a repeater and 10 um  50        0
+   inter-tile clock skew                        20        20
+   side strip, a BUFx2 and 5 um                 40        10
+   shift stagger between adjacent groups        1,250
+   ===========================================  ========  ========
+
+3.2 Column ports
+----------------
+
+The column's budgets in func are the specification's. The scan ports idle
+in func and take half the cycle. The column budgets are listed below.
+
+.. table::
+
+   ================================  =====  ==========  ===========
+   Ports                             Clock  Input (ps)  Output (ps)
+   ================================  =====  ==========  ===========
+   ``fetch_valid``, ``fetch_word``   clk    450
+   ``sync_notify``                   clk    550
+   ``fetch_credit``, ``sync_ready``  clk    450
+   ``ctrl_west``, ``ctrl_east``      clk    400
+   APB inputs and outputs            pclk   5,000       5,000
+   ``scan_in``, ``scan_out``         clk    500         500
+   ================================  =====  ==========  ===========
+
+Minimum delays are 0 ps. ``rst_n`` and ``presetn`` are asynchronous and are
+bounded at 1,000 ps to their synchronizers, and so is every path between
+``clk`` and ``pclk``, with hold cut. Their handshakes take two cycles of the
+receiving clock, so one core cycle leaves a cycle to spare.
+
+In shift and capture the tester drives and strobes every port within the
+5 ns cycle, and each way takes 40% of it (2,000 ps). That leaves 3 ns inside
+for paths that meet 1 ns in func. In shift the controls of tile k are timed
+against ``tclk(k/2)``.
+
+3.3 Tile ports in func
+----------------------
+
+A word leaves tile k-1's word register, reaches its north pin within
+T - O of the edge, crosses the channel and arrives at tile k, whose clock
+may lead by the skew. The input budget is therefore
+
+   I = T - O + channel + skew = 1000 - 500 + 50 + 20 = 570 ps,
+
+which leaves 470 ps inside for the output path and 400 ps, setup included,
+for the input path. The same holds from the base's issue register to tile 0.
+
+For hold, each north and south output holds its bit 20 ps past the edge,
+which its clock-to-output and port buffer give at FF. The next tile, whose
+clock may lag by 20 ps, then sees no change before 0 ps, so its input
+minimum is 0 ps and tile-input hold is met inside the tile once.
+
+The controls reach the column port through the side strip, so
+
+   O_ctrl = 400 + 40 + 20 = 460 ps.
+
+The column holds its ports from 0 ps, so a tile pin must hold its bit
+20 - 10 = 10 ps. Each up chain ends in a lockup latch that opens at the
+falling edge, 500 ps in, so ``scan_up_out`` takes 300 ps and ``scan_up_in``
+1000 - 300 + 70 = 770 ps. The tile budgets are listed below.
+
+.. table::
+
+   ===========================================================  ========  ========
+   Ports                                                        Max (ps)  Min (ps)
+   ===========================================================  ========  ========
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570       0
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500       -20
+   ``scan_up_in``                                               770       0
+   ``scan_up_out``                                              300       -20
+   ``ctrl_west``, ``ctrl_east``                                 460       -10
+   ``scan_en_*``, ``test_mode_*``, flow only                    250       0
+   ===========================================================  ========  ========
+
+A negative output minimum is the time that the tile holds the bit after the
+edge. ``scan_en_in`` and ``test_mode_in`` are held by case analysis in every
+sign-off mode, and their feedthroughs are timed in the flow alone.
+
+3.4 Tile ports in shift and capture
+-----------------------------------
+
+In both test modes the word, reset and down-chain ports keep the internal
+budgets of func (I = 5000 - 430, O = 5000 - 500). In shift an up-going word
+crosses into the next group 1,250 ps after launch, and the 970 ps that the
+two tiles and the channel take fit with 280 ps to spare. Down-going paths
+have 3,750 ps. The lockup latch opens at 2,500 ps, so ``scan_up_out`` takes
+2,000 ps and ``scan_up_in`` 3,070 ps. In shift the tile above may capture
+1,250 ps later, so ``scan_up_out`` holds its bit 1,270 ps. The controls
+take the column's 2,000 ps plus the strip and skew. The test-mode budgets
+are listed below.
+
+.. table::
+
+   ===========================================================  ==============  ============
+   Ports                                                        Shift (ps)      Capture (ps)
+   ===========================================================  ==============  ============
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      4,570 / 0       4,570 / 0
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  4,500 / -20     4,500 / -20
+   ``scan_up_in``                                               3,070 / 0       3,070 / 0
+   ``scan_up_out``                                              2,000 / -1,270  2,000 / -20
+   ``ctrl_west``, ``ctrl_east``                                 2,060 / -10     2,060 / -10
+   ===========================================================  ==============  ============
+
+3.5 Drivers and loads
+---------------------
+
+Tile inputs are driven by the BUFx2 port buffer of the tile or base beside
+them, and the clock by a BUFx8 leaf of the column's tree. North and south
+outputs drive 3 fF (10 um of channel and the next port buffer), and the
+controls 2 fF (5 um of strip and the strip buffer). Column inputs are
+driven by a BUFx4 of the neighbouring unit and its clocks by a BUFx8, and
+column outputs drive 4 fF (20 um of wire and a port buffer).
