@@ -89,3 +89,53 @@ $(TILE_PLACED_DB): $(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(PINS_INPUTS) $(REPAIR_I
 $(TILE_PLACED_DEF): $(TILE_PLACED_DB)
 	DB=$(TILE_PLACED_DB) DEF=$@ $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl \
 	    > $(BUILD)/flow_tile/write_def.log 2>&1 || { cat $(BUILD)/flow_tile/write_def.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one level down.
+TILE_EQUIV     := $(realpath $(BUILD))/flow_tile/equiv
+TILE_EQUIV_JOB := $(TILE_EQUIV)/job.yaml
+
+$(TILE_EQUIV)/ref/ref.v: $(TILE_RTL)
+	mkdir -p $(TILE_EQUIV)/ref
+	gatesyn ref --top icu_tile $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    --findings $(TILE_EQUIV)/ref/findings.txt -o $@ $(TILE_RTL) > $(TILE_EQUIV)/ref/ref.log 2>&1 \
+	    || { cat $(TILE_EQUIV)/ref/ref.log; exit 1; }
+
+$(TILE_EQUIV)/net/net.v: $(TILE_PLACED_DB) flow/common/equiv_netlist.tcl
+	mkdir -p $(TILE_EQUIV)/net
+	DB=$(TILE_PLACED_DB) NETLIST=$@ $(PNR_EXE) -exit -no_init flow/common/equiv_netlist.tcl \
+	    > $(TILE_EQUIV)/net/net.log 2>&1 || { cat $(TILE_EQUIV)/net/net.log; exit 1; }
+
+# Registers are matched by function (registers: free), since the paired mode
+# leaves the placed flip-flops unpaired with the reference's registers.
+# scan_en_in and test_mode_in are held at their func values.
+$(TILE_EQUIV_JOB): tools/tile.mk
+	mkdir -p $(TILE_EQUIV)
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'icu_tile'"; \
+	  echo "verilog_design2_top: 'icu_tile'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "registers: free"; \
+	  echo "mode: settled"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en_in: 0, test_mode_in: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $@
+
+space := $(subst ,, )
+comma := ,
+
+.PHONY: tile-equiv-run
+tile-equiv-run: $(TILE_EQUIV)/ref/ref.v $(TILE_EQUIV)/net/net.v $(TILE_EQUIV_JOB)
+	cd $(TILE_EQUIV) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E "Verdict" $(TILE_EQUIV)/run.log; exit $$status
