@@ -61,4 +61,8 @@ ci-flow:
 	$(MAKE) tile-synth
 	$(MAKE) tile-place
 	$(MAKE) check-floorplan-test
+	$(MAKE) tile-equiv
 	$(MAKE) tile-early
+
+.PHONY: tile-equiv
+tile-equiv: tile-equiv-run
