@@ -51,10 +51,10 @@ first column synthesis at 20 channels, as listed below.
    ============================================  ===========
    Item                                          Area (um2)
    ============================================  ===========
-   synthesized cells (15,042, 6,660 flip-flops)  2,731.5
+   synthesized cells (15,089, 6,660 flip-flops)  2,733.4
    scan flip-flops (1.350 against 1.080 um)      485.5
-   port buffers (931)                            67.9
-   clock tree, repair and hold, 10%              328.5
+   port buffers (937)                            68.3
+   clock tree, repair and hold, 10%              328.7
    taps                                          about 50
    final cells                                   about 3,660
    base area at 58%                              6,300
@@ -120,7 +120,9 @@ below.
 Within a channel, ``fetch_valid[c]`` and each bit of ``fetch_word`` take the
 x and layer of the tile 0 input that they feed, so the intake, queue and issue
 registers of a bit share one column of the base, and ``fetch_credit[c]``
-follows the channel's last word bit. Pins on one layer keep two tracks apart,
+follows the channel's last word bit. At the present tile 698 of the 820 pins
+lie exactly under their tile pin, and the rest within 0.273 um, where a supply
+strap or a credit pin takes the track. Pins on one layer keep two tracks apart,
 but on the side edges M4 pins take every track, as at the tile.
 
 4. Supply Grid
@@ -168,7 +170,9 @@ placement, on free sites nearest their targets, as listed below.
    =======================================  ==============================================
 
 The port buffers come from port buffering and are fixed after global
-placement. Global placement of the base is for wire length alone, because
+placement. Every cell fixed by script is then held from repair, and not
+before, so that the test ports that drive the muxes still get their port
+buffers. Global placement of the base is for wire length alone, because
 timing-driven placement resized and rebuffered the strip buffers. The base is
 then repaired at the slow corner.
 
@@ -176,21 +180,20 @@ then repaired at the slow corner.
 ==================
 
 The first placement of the column at 20 channels gave the figures below. It
-ran on the placed tile's abstract, with ideal clocks and with provisional
-column constraints that carry the specification's port budgets, since the
-column's own constraints were not yet written. The figures are estimates.
+ran on the placed tile's abstract, with ideal clocks and the column
+constraints in the flow's mode, so the figures are estimates.
 
 .. table::
 
    ==================================  ==========
    Figure                              Value
    ==================================  ==========
-   base instances                      15,585
-   base port buffers                   931
+   base instances                      15,664
+   base port buffers                   937
    strip instances                     7,680
-   channel instances                   40
+   channel instances                   24
    taps and end caps                   6,580
    base utilization                    53.2%
-   setup WNS, TNS at SS                +185 ps, 0
-   hold WNS at SS, FF (ideal clocks)   +16.6 ps, +1.3 ps
+   setup WNS, TNS at SS                +177 ps, 0
+   hold WNS at SS, FF                  +16.6 ps, +1.0 ps
    ==================================  ==========

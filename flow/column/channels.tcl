@@ -35,7 +35,6 @@ proc place_group {cells x y} {
             error "channels: no room for [$inst getName]"
         }
         set x [expr {[[$inst getBBox] xMin] - 1}]
-        $inst setDoNotTouch 1
     }
 }
 

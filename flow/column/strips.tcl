@@ -47,8 +47,23 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {!$done} { error "strips: no room for the buffer of $port" }
-    $buffer setDoNotTouch 1
     incr placed
 }
 
-puts "strips: $placed control buffers fixed, $moved of them off their pin's row"
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Repair keeps its hands off every cell fixed by script: the strip buffers
+# and the clock muxes and select gates fixed before placement. They are held
+# only now, so that port buffering could still reach the test ports that
+# drive the muxes.
+set held 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isFixed] || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    $inst setDoNotTouch 1
+    incr held
+}
+
+puts "strips: $placed control buffers fixed, $moved of them off their pin's row, $held cells held"
