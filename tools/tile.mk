@@ -96,7 +96,7 @@ $(TILE_PLACED_DEF): $(TILE_PLACED_DB)
 
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level down.
-TILE_EQUIV     := $(realpath $(BUILD))/flow_tile/equiv
+TILE_EQUIV     := $(BUILD)/flow_tile/equiv
 TILE_EQUIV_JOB := $(TILE_EQUIV)/job.yaml
 
 $(TILE_EQUIV)/ref/ref.v: $(TILE_RTL)
@@ -107,7 +107,7 @@ $(TILE_EQUIV)/ref/ref.v: $(TILE_RTL)
 
 $(TILE_EQUIV)/net/net.v: $(TILE_PLACED_DB) flow/common/equiv_netlist.tcl
 	mkdir -p $(TILE_EQUIV)/net
-	DB=$(TILE_PLACED_DB) NETLIST=$@ $(PNR_EXE) -exit -no_init flow/common/equiv_netlist.tcl \
+	DB=$(TILE_PLACED_DB) NETLIST=$(abspath $@) $(PNR_EXE) -exit -no_init flow/common/equiv_netlist.tcl \
 	    > $(TILE_EQUIV)/net/net.log 2>&1 || { cat $(TILE_EQUIV)/net/net.log; exit 1; }
 
 # Registers are matched by function (registers: free), since the paired mode
@@ -137,5 +137,5 @@ comma := ,
 
 .PHONY: tile-equiv-run
 tile-equiv-run: $(TILE_EQUIV)/ref/ref.v $(TILE_EQUIV)/net/net.v $(TILE_EQUIV_JOB)
-	cd $(TILE_EQUIV) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    grep -E "Verdict" $(TILE_EQUIV)/run.log; exit $$status
+	cd "$$(realpath $(TILE_EQUIV))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E "Verdict" run.log; exit $$status
