@@ -66,3 +66,8 @@ ci-flow:
 
 .PHONY: tile-equiv
 tile-equiv: tile-equiv-run
+
+# The column's netlist and its flow come from the column's own include.
+.PHONY: column-early
+column-early: $(COLUMN_NETLIST)
+	signoff run signoff/column.toml --early $(COLUMN_NETLIST)
