@@ -16,9 +16,7 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ============================================================================
 
-#                      func  flow  shift  capture
-set periods     [dict create func 1000 flow 1000 shift 5000 capture 5000]
-set period      [dict get $periods $mode]
+set period [dict get {func 1000 flow 1000 shift 5000 capture 5000} $mode]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
