@@ -7,6 +7,8 @@ TILE_RTL := rtl/icu_pkg.sv rtl/icu_slice.sv rtl/icu_tile.sv
 
 include tools/tile.mk
 -include tools/column.mk
+-include tools/sim.mk
+-include tools/checks.mk
 
 .PHONY: tile-synth
 tile-synth: $(TILE_NETLIST)
