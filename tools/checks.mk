@@ -1,0 +1,124 @@
+# ============================================================================
+# checks.mk : the project's own checks and their bad cases
+# ============================================================================
+
+CHECKS_BUILD  := $(BUILD)/checks
+CHECK_CASES   := tests/cases/checks
+CHECK_THREADS ?= 4
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+
+ODB_CHECK      = openroad -exit -no_init -threads $(CHECK_THREADS)
+
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Final views where the routed levels exist, the placed ones until then
+TILE_FINAL_DEF   := $(BUILD)/flow_tile/icu_tile.def
+COLUMN_FINAL_DEF := $(BUILD)/flow_column/icu_column.def
+TILE_CHECK_DEF   ?= $(firstword $(wildcard $(TILE_FINAL_DEF)) $(TILE_PLACED_DEF))
+COLUMN_CHECK_DEF ?= $(firstword $(wildcard $(COLUMN_FINAL_DEF)) $(COLUMN_PLACED_DEF))
+TILE_CHECK_LEF   ?= $(firstword $(wildcard $(BUILD)/flow_tile/views/icu_tile.lef) $(TILE_LEF))
+
+# Each bad-case target runs its check, which must fail, and then finds
+# every line of the case's .expect file in the log.
+# Arguments: case name, log, command.
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if $(3) > $(2) 2>&1; then echo "FAIL  case $(1) passed its check"; exit 1; fi; \
+	while read -r line; do \
+	    grep -qF -- "$$line" $(2) || { echo "FAIL  case $(1): no '$$line' in $(2)"; exit 1; }; \
+	done < $(CHECK_CASES)/$(1).expect; \
+	echo "PASS  case $(1) fails as expected"
+endef
+
+# ============================================================================
+# Cell shares
+# ============================================================================
+
+# Hold repair names its buffers hold<n> and reports each batch in its log.
+HOLD_NAME     := ^hold[0-9]+$$
+HOLD_MESSAGE  := RSZ-0032\] Inserted ([0-9]+) hold buffers
+
+LEVEL         ?= tile
+CELLS_DEF_tile    = $(TILE_CHECK_DEF)
+CELLS_DEF_column  = $(COLUMN_CHECK_DEF)
+CELLS_LEFS_tile   = $(KIT_LEFS)
+CELLS_LEFS_column = $(KIT_LEFS) $(TILE_CHECK_LEF)
+CELLS_LOGS_tile   = $(TILE_WORK)/logs/asap7/icu_tile/base/*.log
+CELLS_LOGS_column = $(COLUMN_WORK)/logs/asap7/icu_column/base/*.log
+
+cells_check = CELLS_LEVEL=$(1) CELLS_DEF=$(2) CELLS_LEFS="$(3)" CELLS_LOGS="$(4)" \
+              CELLS_HOLD_NAME='$(HOLD_NAME)' CELLS_HOLD_MESSAGE='$(HOLD_MESSAGE)' \
+              $(ODB_CHECK) scripts/check_cells.tcl
+
+.PHONY: check-cells
+check-cells:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "check-cells $(LEVEL): $(CELLS_DEF_$(LEVEL))"
+	@$(call cells_check,$(LEVEL),$(CELLS_DEF_$(LEVEL)),$(CELLS_LEFS_$(LEVEL)),$(CELLS_LOGS_$(LEVEL))) \
+	    > $(CHECKS_BUILD)/cells_$(LEVEL).log 2>&1; status=$$?; \
+	grep -E "^(PASS|MISS|ERROR|INFO)|check_cells" $(CHECKS_BUILD)/cells_$(LEVEL).log; exit $$status
+
+# The logs of the bad cases are written here, so that the repair's message
+# stays in this folder.
+$(CHECKS_BUILD)/cases/hold_none.log:
+	@mkdir -p $(dir $@)
+	@echo "no repair ran" > $@
+
+$(CHECKS_BUILD)/cases/hold_three.log:
+	@mkdir -p $(dir $@)
+	@echo "[INFO RSZ-0032] Inserted 3 hold buffers." > $@
+
+.PHONY: check-cells-test
+check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold_three.log
+	$(call expect_failure,cells_share,$(CHECKS_BUILD)/cases/cells_share.log, \
+	    $(call cells_check,case,$(CHECK_CASES)/cells_share.def,$(KIT_LEFS),$(CHECKS_BUILD)/cases/hold_three.log))
+	$(call expect_failure,cells_unlogged,$(CHECKS_BUILD)/cases/cells_unlogged.log, \
+	    $(call cells_check,case,$(CHECK_CASES)/cells_share.def,$(KIT_LEFS),$(CHECKS_BUILD)/cases/hold_none.log))
+
+# ============================================================================
+# Keep-out
+# ============================================================================
+
+stage_of = $(if $(filter $(TILE_FINAL_DEF) $(COLUMN_FINAL_DEF),$(1)),final,place)
+
+keepout_check = KEEPOUT_LEVEL=$(1) KEEPOUT_DEF=$(2) KEEPOUT_LEFS="$(3)" KEEPOUT_STAGE=$(4) \
+                $(ODB_CHECK) scripts/check_keepout.tcl
+
+.PHONY: check-keepout
+check-keepout:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for level in tile column; do \
+	    if [ $$level = tile ]; then def=$(TILE_CHECK_DEF); lefs="$(KIT_LEFS)"; stage=$(call stage_of,$(TILE_CHECK_DEF)); \
+	    else def=$(COLUMN_CHECK_DEF); lefs="$(KIT_LEFS) $(TILE_CHECK_LEF)"; stage=$(call stage_of,$(COLUMN_CHECK_DEF)); fi; \
+	    echo "check-keepout $$level ($$stage): $$def"; \
+	    $(call keepout_check,$$level,$$def,$$lefs,$$stage) > $(CHECKS_BUILD)/keepout_$$level.log 2>&1 || status=1; \
+	    grep -E "^(PASS|MISS|ERROR|INFO)|check_keepout" $(CHECKS_BUILD)/keepout_$$level.log; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Channels and side strips
+# ============================================================================
+
+channels_check = CHANNELS_DEF=$(1) CHANNELS_LEFS="$(2)" $(ODB_CHECK) scripts/check_channels.tcl
+
+.PHONY: check-channels
+check-channels:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "check-channels: $(COLUMN_CHECK_DEF)"
+	@$(call channels_check,$(COLUMN_CHECK_DEF),$(KIT_LEFS) $(TILE_CHECK_LEF)) \
+	    > $(CHECKS_BUILD)/channels.log 2>&1; status=$$?; \
+	grep -E "^(PASS|MISS|ERROR|INFO)|check_channels" $(CHECKS_BUILD)/channels.log; exit $$status
+
+.PHONY: check-keepout-test check-channels-test
+check-keepout-test:
+	$(call expect_failure,keepout_tile,$(CHECKS_BUILD)/cases/keepout_tile.log, \
+	    $(call keepout_check,tile,$(CHECK_CASES)/keepout_tile.def,$(KIT_LEFS),final))
+	$(call expect_failure,keepout_column,$(CHECKS_BUILD)/cases/keepout_column.log, \
+	    $(call keepout_check,column,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef,final))
+
+check-channels-test:
+	$(call expect_failure,channels_column,$(CHECKS_BUILD)/cases/channels_column.log, \
+	    $(call channels_check,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef))
