@@ -13,10 +13,10 @@ KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Final views where the routed levels exist, the placed ones until then
-TILE_FINAL_DEF   := $(BUILD)/flow_tile/icu_tile.def
-COLUMN_FINAL_DEF := $(BUILD)/flow_column/icu_column.def
-TILE_CHECK_DEF   ?= $(firstword $(wildcard $(TILE_FINAL_DEF)) $(TILE_PLACED_DEF))
-COLUMN_CHECK_DEF ?= $(firstword $(wildcard $(COLUMN_FINAL_DEF)) $(COLUMN_PLACED_DEF))
+TILE_FINAL_DEFS   := $(BUILD)/flow_tile/views/icu_tile.def $(BUILD)/flow_tile/icu_tile.def
+COLUMN_FINAL_DEFS := $(BUILD)/flow_column/views/icu_column.def $(BUILD)/flow_column/icu_column.def
+TILE_CHECK_DEF   ?= $(firstword $(wildcard $(TILE_FINAL_DEFS)) $(TILE_PLACED_DEF))
+COLUMN_CHECK_DEF ?= $(firstword $(wildcard $(COLUMN_FINAL_DEFS)) $(COLUMN_PLACED_DEF))
 TILE_CHECK_LEF   ?= $(firstword $(wildcard $(BUILD)/flow_tile/views/icu_tile.lef) $(TILE_LEF))
 
 # Each bad-case target runs its check, which must fail, and then finds
@@ -80,7 +80,7 @@ check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold
 # Keep-out
 # ============================================================================
 
-stage_of = $(if $(filter $(TILE_FINAL_DEF) $(COLUMN_FINAL_DEF),$(1)),final,place)
+stage_of = $(if $(filter $(TILE_FINAL_DEFS) $(COLUMN_FINAL_DEFS),$(1)),final,place)
 
 keepout_check = KEEPOUT_LEVEL=$(1) KEEPOUT_DEF=$(2) KEEPOUT_LEFS="$(3)" KEEPOUT_STAGE=$(4) \
                 $(ODB_CHECK) scripts/check_keepout.tcl
@@ -122,3 +122,38 @@ check-keepout-test:
 check-channels-test:
 	$(call expect_failure,channels_column,$(CHECKS_BUILD)/cases/channels_column.log, \
 	    $(call channels_check,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef))
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Chain definitions are written beside each level's final netlist.
+TILE_CHAINS_FILE   ?= $(BUILD)/flow_tile/views/icu_tile.chains
+COLUMN_CHAINS_FILE ?= $(firstword $(wildcard $(BUILD)/flow_column/views/icu_column.chains \
+                                             $(BUILD)/flow_column/*.chains) \
+                                  $(BUILD)/flow_column/views/icu_column.chains)
+CHAINS_TRACE       := $(CHECKS_BUILD)/chains_tile.trace
+CHAINS_SUMMARY     := $(CHECKS_BUILD)/chains.txt
+
+chains_check = CHAINS_LEVEL=$(1) CHAINS_DEF=$(2) CHAINS_LEFS="$(3)" CHAINS_FILE=$(4) \
+               CHAINS_TRACE=$(5) CHAINS_SUMMARY=$(6) $(ODB_CHECK) scripts/check_chains.tcl
+
+.PHONY: check-chains
+check-chains:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "check-chains tile: $(TILE_CHECK_DEF), $(TILE_CHAINS_FILE)"
+	@$(call chains_check,tile,$(TILE_CHECK_DEF),$(KIT_LEFS),$(TILE_CHAINS_FILE),$(CHAINS_TRACE),) \
+	    > $(CHECKS_BUILD)/chains_tile.log 2>&1; status=$$?; \
+	grep -E "^(PASS|MISS|ERROR|INFO)|check_chains" $(CHECKS_BUILD)/chains_tile.log; \
+	[ $$status = 0 ] || exit $$status; \
+	echo "check-chains column: $(COLUMN_CHECK_DEF), $(COLUMN_CHAINS_FILE)"; \
+	$(call chains_check,column,$(COLUMN_CHECK_DEF),$(KIT_LEFS) $(TILE_CHECK_LEF),$(COLUMN_CHAINS_FILE),$(CHAINS_TRACE),$(CHAINS_SUMMARY)) \
+	    > $(CHECKS_BUILD)/chains_column.log 2>&1; status=$$?; \
+	grep -E "^(PASS|MISS|ERROR|INFO)|check_chains" $(CHECKS_BUILD)/chains_column.log; exit $$status
+
+.PHONY: check-chains-test
+check-chains-test:
+	$(call expect_failure,chains_tile,$(CHECKS_BUILD)/cases/chains_tile.log, \
+	    $(call chains_check,tile,$(CHECK_CASES)/chains_tile.def,$(KIT_LEFS),$(CHECK_CASES)/chains_tile.chains,$(CHECKS_BUILD)/cases/chains_tile.trace,))
+	$(call expect_failure,chains_column,$(CHECKS_BUILD)/cases/chains_column.log, \
+	    $(call chains_check,column,$(CHECK_CASES)/chains_column.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef,$(CHECK_CASES)/chains_column.chains,$(CHECK_CASES)/chains_tile.trace,$(CHECKS_BUILD)/cases/chains.txt))
