@@ -79,12 +79,14 @@ proc plain {name} { string map {\\ {}} $name }
 # ----------------------------------------------------------------------------
 
 # Next scan loads of a net, through buffers and inverters, as
-# {kind object pin inversions}: a scan flop's SI, a latch's D, a port or a
-# hardened block's input. Functional loads are left behind.
+# {kind object pin inversions}: a scan flop's SI, a latch's D, a scan port
+# or a hardened block's scan input. Functional loads are left behind.
 proc scan_loads {net inversions} {
     set found {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm "" $inversions] }
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_* [$bterm getName]]} {
+            lappend found [list port $bterm "" $inversions]
+        }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
