@@ -17,6 +17,7 @@ TILE_FINAL_DEFS   := $(BUILD)/flow_tile/views/icu_tile.def $(BUILD)/flow_tile/ic
 COLUMN_FINAL_DEFS := $(BUILD)/flow_column/views/icu_column.def $(BUILD)/flow_column/icu_column.def
 TILE_CHECK_DEF   ?= $(firstword $(wildcard $(TILE_FINAL_DEFS)) $(TILE_PLACED_DEF))
 COLUMN_CHECK_DEF ?= $(firstword $(wildcard $(COLUMN_FINAL_DEFS)) $(COLUMN_PLACED_DEF))
+stage_of          = $(if $(filter $(TILE_FINAL_DEFS) $(COLUMN_FINAL_DEFS),$(1)),final,place)
 TILE_CHECK_LEF   ?= $(firstword $(wildcard $(BUILD)/flow_tile/views/icu_tile.lef) $(TILE_LEF))
 
 # Each bad-case target runs its check, which must fail, and then finds
@@ -44,8 +45,12 @@ CELLS_DEF_tile    = $(TILE_CHECK_DEF)
 CELLS_DEF_column  = $(COLUMN_CHECK_DEF)
 CELLS_LEFS_tile   = $(KIT_LEFS)
 CELLS_LEFS_column = $(KIT_LEFS) $(TILE_CHECK_LEF)
-CELLS_LOGS_tile   = $(TILE_WORK)/logs/asap7/icu_tile/base/*.log
-CELLS_LOGS_column = $(COLUMN_WORK)/logs/asap7/icu_column/base/*.log
+
+# The logs must be those of the stages that made the DEF: placement alone
+# for a placed DEF, every stage and flow variant for a final one.
+cells_logs = $(if $(filter final,$(call stage_of,$(2))),$(1)/*/[0-9]_*.log,$(1)/base/[123]_*.log)
+CELLS_LOGS_tile   = $(call cells_logs,$(TILE_WORK)/logs/asap7/icu_tile,$(TILE_CHECK_DEF))
+CELLS_LOGS_column = $(call cells_logs,$(COLUMN_WORK)/logs/asap7/icu_column,$(COLUMN_CHECK_DEF))
 
 cells_check = CELLS_LEVEL=$(1) CELLS_DEF=$(2) CELLS_LEFS="$(3)" CELLS_LOGS="$(4)" \
               CELLS_HOLD_NAME='$(HOLD_NAME)' CELLS_HOLD_MESSAGE='$(HOLD_MESSAGE)' \
@@ -79,8 +84,6 @@ check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold
 # ============================================================================
 # Keep-out
 # ============================================================================
-
-stage_of = $(if $(filter $(TILE_FINAL_DEFS) $(COLUMN_FINAL_DEFS),$(1)),final,place)
 
 keepout_check = KEEPOUT_LEVEL=$(1) KEEPOUT_DEF=$(2) KEEPOUT_LEFS="$(3)" KEEPOUT_STAGE=$(4) \
                 $(ODB_CHECK) scripts/check_keepout.tcl
