@@ -25,7 +25,7 @@ TILE_CHECK_LEF   ?= $(firstword $(wildcard $(BUILD)/flow_tile/views/icu_tile.lef
 # Arguments: case name, log, command.
 define expect_failure
 	@mkdir -p $(CHECKS_BUILD)/cases
-	@if $(3) > $(2) 2>&1; then echo "FAIL  case $(1) passed its check"; exit 1; fi; \
+	@if { $(3); } > $(2) 2>&1; then echo "FAIL  case $(1) passed its check"; exit 1; fi; \
 	while read -r line; do \
 	    grep -qF -- "$$line" $(2) || { echo "FAIL  case $(1): no '$$line' in $(2)"; exit 1; }; \
 	done < $(CHECK_CASES)/$(1).expect; \
@@ -160,3 +160,108 @@ check-chains-test:
 	    $(call chains_check,tile,$(CHECK_CASES)/chains_tile.def,$(KIT_LEFS),$(CHECK_CASES)/chains_tile.chains,$(CHECKS_BUILD)/cases/chains_tile.trace,))
 	$(call expect_failure,chains_column,$(CHECKS_BUILD)/cases/chains_column.log, \
 	    $(call chains_check,column,$(CHECK_CASES)/chains_column.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef,$(CHECK_CASES)/chains_column.chains,$(CHECK_CASES)/chains_tile.trace,$(CHECKS_BUILD)/cases/chains.txt))
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SCAN_SHIFT_DIR     := $(CHECKS_BUILD)/scan_shift
+SCAN_SHIFT_TIMEOUT ?= 3600
+TILE_SHIFT_NETLIST   ?= $(BUILD)/flow_tile/views/icu_tile.v
+COLUMN_SHIFT_NETLIST ?= $(firstword $(wildcard $(BUILD)/flow_column/views/icu_column.v \
+                                               $(COLUMN_WORK)/results/asap7/icu_column/*/6_final.v) \
+                                    $(BUILD)/flow_column/views/icu_column.v)
+
+# Cell models from the typical Liberty of every flavour. Their flops load
+# on nonblocking assignments, so that flops behind clock trees of different
+# depths do not race in a simulation without delays. The clock gates have
+# no Liberty function and come from the project's own models.
+SHIFT_LIBS := $(foreach vt,$(VT_NAMES), \
+                $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+$(SCAN_SHIFT_DIR)/cells.v:
+	mkdir -p $(SCAN_SHIFT_DIR)
+	yosys -q -l $(SCAN_SHIFT_DIR)/cells.log \
+	    -p "$(foreach lib,$(SHIFT_LIBS),read_liberty -overwrite -ignore_miss_func -setattr blackbox_never $(lib);) \
+	        write_verilog -noattr $@"
+
+SHIFT_SOURCES = rtl/icu_pkg.sv $(SCAN_SHIFT_DIR)/cells.v $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+                scripts/scan_shift_cells.v $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST) scripts/scan_shift_tb.sv
+
+# $(1) include folder, $(2) log, $(3) more sources and tops
+shift_run = for source in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
+                [ -r $$source ] || { echo "ERROR no netlist $$source"; echo "SCAN FAIL: the simulation could not run"; exit 1; }; \
+            done; \
+            timeout $(SCAN_SHIFT_TIMEOUT) poppy sim -nospecify +incdir+$(1) $(SHIFT_SOURCES) $(3) \
+                --top scan_shift_tb +seed=1 > $(2) 2>&1; status=$$?; \
+            grep -E "^SCAN|rror" $(2) | head -40; \
+            [ $$status = 0 ] && grep -q "^SCAN PASS" $(2)
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_SHIFT_DIR)/cells.v
+	@[ -r $(CHAINS_SUMMARY) ] || { echo "ERROR no $(CHAINS_SUMMARY): run make check-chains first"; exit 1; }
+	@tclsh scripts/scan_shift_setup.tcl $(CHAINS_SUMMARY) $(SCAN_SHIFT_DIR)/scan_chains.svh
+	@echo "scan-shift: $(COLUMN_SHIFT_NETLIST) with $(TILE_SHIFT_NETLIST)"
+	@$(call shift_run,$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR)/shift.log,)
+
+# Chain 3 is cut at its first flop, so its output must differ from the
+# pattern.
+.PHONY: scan-shift-test
+scan-shift-test: $(SCAN_SHIFT_DIR)/cells.v
+	@mkdir -p $(SCAN_SHIFT_DIR)/broken
+	@[ -r $(CHAINS_SUMMARY) ] || { echo "ERROR no $(CHAINS_SUMMARY): run make check-chains first"; exit 1; }
+	@tclsh scripts/scan_shift_setup.tcl $(CHAINS_SUMMARY) $(SCAN_SHIFT_DIR)/broken/scan_chains.svh \
+	    $(SCAN_SHIFT_DIR)/broken/scan_broken.svh 3
+	$(call expect_failure,scan_broken,$(CHECKS_BUILD)/cases/scan_broken.log, \
+	    $(call shift_run,$(SCAN_SHIFT_DIR)/broken,$(SCAN_SHIFT_DIR)/broken/shift.log, \
+	        $(CHECK_CASES)/scan_broken.sv --top scan_broken))
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Netlists and parasitics of the sign-off runs, or the hand-off views
+SIGNOFF_TILE   ?= $(BUILD)/signoff/tile
+SIGNOFF_COLUMN ?= $(BUILD)/signoff/column
+first_file      = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
+FLAT_TILE_NETLIST   ?= $(call first_file,$(SIGNOFF_TILE)/layout/final.v $(BUILD)/flow_tile/views/icu_tile.v)
+FLAT_COLUMN_NETLIST ?= $(call first_file,$(SIGNOFF_COLUMN)/layout/final.v $(BUILD)/flow_column/views/icu_column.v)
+FLAT_SPEF_CORNER_slow := SS
+FLAT_SPEF_CORNER_fast := FF
+flat_spef = $(call first_file,$(1)/parasitics/$(FLAT_SPEF_CORNER_$(2))*.spef $(1)/parasitics/$(FLAT_SPEF_CORNER_$(2)).spef)
+
+FLAT_CORNERS := slow fast
+FLAT_MODES   := func capture
+FLAT_LIBS_slow = $(VIEW_LIBS_slow)
+FLAT_LIBS_fast = $(VIEW_LIBS_fast)
+
+flat_check = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+             FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
+             FLAT_TILE_SPEF=$(call flat_spef,$(SIGNOFF_TILE),$(1)) FLAT_COLUMN_SPEF=$(call flat_spef,$(SIGNOFF_COLUMN),$(1)) \
+             FLAT_SDC=$(COLUMN_SDC) FLAT_REPORT=$(3) sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@echo "flat-timing: $(FLAT_COLUMN_NETLIST) with $(FLAT_TILE_NETLIST)"
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	    $(call flat_check,$(corner),$(mode),$(CHECKS_BUILD)/flat/$(corner)_$(mode).rpt) \
+	        > $(CHECKS_BUILD)/flat/$(corner)_$(mode).log 2>&1 || status=1; \
+	    grep -E "^(PASS|MISS|ERROR|INFO)|flat_timing" $(CHECKS_BUILD)/flat/$(corner)_$(mode).log;)) \
+	exit $$status
+
+# Tile 5 of the bad case takes its clock through five more buffers.
+.PHONY: flat-timing-test
+flat-timing-test:
+	$(call expect_failure,flat_skew,$(CHECKS_BUILD)/cases/flat_skew.log, \
+	    FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	    FLAT_TILE_NETLIST=$(CHECK_CASES)/flat_tile.v FLAT_COLUMN_NETLIST=$(CHECK_CASES)/flat_column.v \
+	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_column.spef \
+	    FLAT_SDC=$(CHECK_CASES)/flat_skew.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_skew.rpt \
+	    sta -no_init -exit scripts/flat_timing.tcl)
