@@ -16,6 +16,15 @@ tile-synth: $(TILE_NETLIST)
 .PHONY: tile-place
 tile-place: $(TILE_PLACED_DEF)
 
+.PHONY: tile-cts tile-grt tile-route tile-gds
+tile-cts: $(TILE_CTS).odb
+tile-grt: $(TILE_GRT).odb
+tile-route: $(TILE_ROUTE).odb
+tile-gds: $(TILE_FINAL_GDS)
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS_DIR)/README
+
 # ============================================================================
 # Floorplan check
 # ============================================================================

@@ -116,7 +116,7 @@ proc wire_segments {wire} {
             }
         }
     }
-    odb::delete_dbWireDecoder $decoder
+    rename $decoder ""
     return $segments
 }
 

@@ -59,7 +59,9 @@ set free [expr {$core_area - $blocked}]
 # Report
 # ----------------------------------------------------------------------------
 
-set report [open $::env(REPORTS_DIR)/place_summary.rpt w]
+# Later stages set summary_stage before they source this file
+set stage  [expr {[info exists ::summary_stage] ? $::summary_stage : "place"}]
+set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt w]
 puts $report [format "%-28s %10d" "instances"           $count(all)]
 puts $report [format "%-28s %10d" "taps"                $count(tap)]
 puts $report [format "%-28s %10d" "scan flip-flops"     $count(scan)]

@@ -14,7 +14,8 @@ set corner [expr {round(0.54 * $unit)}]
 # ----------------------------------------------------------------------------
 
 # Sites on one layer between lo and hi: every step-th track, skipping tracks
-# within one pitch of a supply strap on that layer.
+# within a pitch and a width of a supply strap on that layer. The width is
+# needed on M6, whose straps are wide metal and want 72 nm of spacing.
 proc pin_sites {layer_name step lo hi} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -23,15 +24,16 @@ proc pin_sites {layer_name step lo hi} {
     set upright [expr {[$layer getDirection] eq "VERTICAL"}]
     set tracks [expr {$upright ? [$grid getGridX] : [$grid getGridY]}]
 
+    set clear [expr {$pitch + [$layer getWidth]}]
     set straps {}
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
                 if {$upright} {
-                    lappend straps [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+                    lappend straps [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
                 } else {
-                    lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+                    lappend straps [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
                 }
             }
         }

@@ -1,0 +1,36 @@
+# ============================================================================
+# cts_repair.tcl : port budgets on the built tree, then repair
+# ============================================================================
+
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/clock_insertion.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%-28s %10.1f" "mean insertion $corner (ps)" [mean_clock_arrival clk $corner]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+
+# The hold buffers HB1xp67 to HB4xp67 give about twice the delay of a BUFx2
+# for their area. The platform bars every xp cell to ease pin access, and
+# these few are freed for hold repair alone, to keep hold buffers under 8% of
+# the cell area.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+set ::summary_stage cts
+source $::env(SUMMARY_TCL)
