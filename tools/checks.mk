@@ -265,3 +265,32 @@ flat-timing-test:
 	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_column.spef \
 	    FLAT_SDC=$(CHECK_CASES)/flat_skew.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_skew.rpt \
 	    sta -no_init -exit scripts/flat_timing.tcl)
+
+# ============================================================================
+# IR drop maps
+# ============================================================================
+
+# The shift runs are the second sign-off configuration of each level.
+IR_PICTURES        ?= doc/images
+IR_RUN_tile_func   ?= $(SIGNOFF_TILE)
+IR_RUN_column_func ?= $(SIGNOFF_COLUMN)
+IR_RUN_tile_shift  ?= $(call first_file,$(BUILD)/signoff/tile-shift $(BUILD)/signoff/tile_shift)
+IR_RUN_column_shift ?= $(call first_file,$(BUILD)/signoff/column-shift $(BUILD)/signoff/column_shift)
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for level in tile column; do for mode in func shift; do \
+	    case $$level.$$mode in \
+	        tile.func) run=$(IR_RUN_tile_func) ;; tile.shift) run=$(IR_RUN_tile_shift) ;; \
+	        column.func) run=$(IR_RUN_column_func) ;; column.shift) run=$(IR_RUN_column_shift) ;; \
+	    esac; \
+	    tclsh scripts/ir_maps.tcl $$run $$level $$mode $(IR_PICTURES) > $(CHECKS_BUILD)/ir_$${level}_$${mode}.log 2>&1 || status=1; \
+	    grep -v "^ir_maps: PASS" $(CHECKS_BUILD)/ir_$${level}_$${mode}.log; \
+	done; done; \
+	exit $$status
+
+.PHONY: ir-maps-test
+ir-maps-test:
+	$(call expect_failure,ir_bad,$(CHECKS_BUILD)/cases/ir_bad.log, \
+	    tclsh scripts/ir_maps.tcl $(CHECK_CASES)/ir_bad tile func $(CHECKS_BUILD)/cases/images)
