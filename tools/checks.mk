@@ -12,6 +12,14 @@ ODB_CHECK      = openroad -exit -no_init -threads $(CHECK_THREADS)
 KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# Liberty of every flavour at one corner (SS, TT or FF)
+kit_libs       = $(foreach vt,RVT LVT SLVT, \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
 # Final views where the routed levels exist, the placed ones until then
 TILE_FINAL_DEFS   := $(BUILD)/flow_tile/views/icu_tile.def $(BUILD)/flow_tile/icu_tile.def
 COLUMN_FINAL_DEFS := $(BUILD)/flow_column/views/icu_column.def $(BUILD)/flow_column/icu_column.def
@@ -101,6 +109,13 @@ check-keepout:
 	done; \
 	exit $$status
 
+.PHONY: check-keepout-test
+check-keepout-test:
+	$(call expect_failure,keepout_tile,$(CHECKS_BUILD)/cases/keepout_tile.log, \
+	    $(call keepout_check,tile,$(CHECK_CASES)/keepout_tile.def,$(KIT_LEFS),final))
+	$(call expect_failure,keepout_column,$(CHECKS_BUILD)/cases/keepout_column.log, \
+	    $(call keepout_check,column,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef,final))
+
 # ============================================================================
 # Channels and side strips
 # ============================================================================
@@ -115,13 +130,7 @@ check-channels:
 	    > $(CHECKS_BUILD)/channels.log 2>&1; status=$$?; \
 	grep -E "^(PASS|MISS|ERROR|INFO)|check_channels" $(CHECKS_BUILD)/channels.log; exit $$status
 
-.PHONY: check-keepout-test check-channels-test
-check-keepout-test:
-	$(call expect_failure,keepout_tile,$(CHECKS_BUILD)/cases/keepout_tile.log, \
-	    $(call keepout_check,tile,$(CHECK_CASES)/keepout_tile.def,$(KIT_LEFS),final))
-	$(call expect_failure,keepout_column,$(CHECKS_BUILD)/cases/keepout_column.log, \
-	    $(call keepout_check,column,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef,final))
-
+.PHONY: check-channels-test
 check-channels-test:
 	$(call expect_failure,channels_column,$(CHECKS_BUILD)/cases/channels_column.log, \
 	    $(call channels_check,$(CHECK_CASES)/column_bad.def,$(KIT_LEFS) $(CHECK_CASES)/tile_block.lef))
@@ -176,12 +185,7 @@ COLUMN_SHIFT_NETLIST ?= $(firstword $(wildcard $(BUILD)/flow_column/views/icu_co
 # on nonblocking assignments, so that flops behind clock trees of different
 # depths do not race in a simulation without delays. The clock gates have
 # no Liberty function and come from the project's own models.
-SHIFT_LIBS := $(foreach vt,$(VT_NAMES), \
-                $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-                $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-                $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-                $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-                $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+SHIFT_LIBS := $(call kit_libs,TT)
 
 $(SCAN_SHIFT_DIR)/cells.v:
 	mkdir -p $(SCAN_SHIFT_DIR)
@@ -237,8 +241,8 @@ flat_spef = $(call first_file,$(1)/parasitics/$(FLAT_SPEF_CORNER_$(2))*.spef $(1
 
 FLAT_CORNERS := slow fast
 FLAT_MODES   := func capture
-FLAT_LIBS_slow = $(VIEW_LIBS_slow)
-FLAT_LIBS_fast = $(VIEW_LIBS_fast)
+FLAT_LIBS_slow = $(call kit_libs,SS)
+FLAT_LIBS_fast = $(call kit_libs,FF)
 
 flat_check = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
              FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
@@ -294,3 +298,21 @@ ir-maps:
 ir-maps-test:
 	$(call expect_failure,ir_bad,$(CHECKS_BUILD)/cases/ir_bad.log, \
 	    tclsh scripts/ir_maps.tcl $(CHECK_CASES)/ir_bad tile func $(CHECKS_BUILD)/cases/images)
+
+# ============================================================================
+# All checks and bad cases
+# ============================================================================
+
+# The shift simulation's bad case cuts a chain of the real design, so it
+# runs after scan-shift and stays out of checks-test.
+.PHONY: checks checks-test
+checks:
+	@status=0; \
+	for target in "check-cells LEVEL=tile" "check-cells LEVEL=column" check-keepout check-channels \
+	              check-chains scan-shift flat-timing ir-maps; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+checks-test: check-cells-test check-keepout-test check-channels-test check-chains-test \
+             flat-timing-test ir-maps-test
