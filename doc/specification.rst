@@ -4,9 +4,9 @@ ICU Column: Specification
 
 The instruction control unit (ICU) column issues the statically scheduled
 instruction streams of one hemisphere of the inference accelerator. It takes
-instruction words from the fetch unit on N valid/credit channels, holds them in
-four-entry queues in its base, and issues up to one word per channel per cycle
-into a stack of eight identical superlane tiles. Each tile decodes the words it
+instruction words from the fetch unit on N valid/credit channels (N = 20),
+holds them in four-entry queues in its base, and issues up to one word per
+channel per cycle into a stack of eight identical superlane tiles. Each tile decodes the words it
 receives into 48-bit slice controls for N/2 slices on its west side and N/2 on
 its east side, and passes the words to the tile above one cycle later. The
 compiler fixes the issue cycle of each instruction, and no handshake exists
@@ -40,37 +40,61 @@ M8 and M9 carry power only, at the column level.
 1.2 Channel count and throughput
 --------------------------------
 
-N is the package parameter ``CHANNELS``, with even values from 12 to 20. The
-planned value is 16. Each channel can issue one instruction per cycle, and the
-column sustains N instructions per cycle (16 at the planned N).
+N is the package parameter ``CHANNELS``, with even values from 12 to 20, and
+the design is built at N = 20. Each channel can issue one instruction per
+cycle, so the column sustains 20 instructions per cycle. This meets the locked
+goal of at least 16 instructions per cycle, and the locked limits are unchanged.
 
-N is fixed once, after the first synthesis and placement, as the even value
-whose instance count for eight tiles and the base together comes nearest
-193,000. The throughput goal follows N. The locked goal of 16 instructions per
-cycle belongs to N = 16, and another N needs that goal changed in the locked
-limits. The pin capacity of the tile edges also bounds N (section 7.4).
+The plan set N = 16 and fixed N after the first synthesis as the even value
+whose placed instance counts come nearest 22,000 per tile and 17,000 in the
+base, which is 193,000 for the column. No N in the range reaches these
+estimates, because the logic of a channel is far smaller than the estimates
+assumed. N = 20 comes nearest at both levels and was chosen. No logic was added
+to reach a size, and no function was removed. The pin capacity of the tile's
+edges holds every N in the range (section 7.4).
 
-1.3 Cell estimates
-------------------
+1.3 Cell counts
+---------------
 
-The estimates below are for N = 16 and are replaced from the first synthesis.
-They count the logic only. Taps, fill, the column's port buffers and the cells
-in the channels are counted separately.
+The trial synthesis of each level at SS (RVT and LVT cells, 1,000 ps clock,
+registers kept) gave the counts below. The tile was synthesized from the RTL at
+commit 0389730 with ``CHANNELS`` set to each value. The base was synthesized at
+N = 16 from commit 9431c4f and at N = 20 from commit 27f8a52, and not at
+N = 12.
 
 .. table::
 
-   =============  =========  ===========================
-   Region         Instances  Flip-flops (estimate)
-   =============  =========  ===========================
-   tile           22,000     1,905
-   base           17,000     about 5,300
-   column total   193,000    about 20,500
-   =============  =========  ===========================
+   ====  ==========  ================  ==========  ==============
+   N     Tile cells  Tile flip-flops   Base cells  Base registers
+   ====  ==========  ================  ==========  ==============
+   12    4,473       1,429             not run     not run
+   16    5,853       1,905             12,472      5,366
+   20    7,372       2,381             15,381      6,660
+   ====  ==========  ================  ==========  ==============
 
-The tile's flip-flops are the word register (41 per channel), the control
-register (48 per slice), three 10-bit stream-register bases per slice and the
-reset register. The base count adds up the intake, queue, issue, injection,
-sync and APB registers that the interface specification defines.
+The tile holds 119N + 1 flip-flops: the word register (41 per channel), the
+control register (48 per slice), three 10-bit stream-register bases per slice
+and the reset register.
+
+The placed counts at N = 20 are compared with the plan's estimates below. They
+leave out taps, fill, the column's port buffers and the cells in its channels
+and strips, as the plan's estimates do. The tile's count includes its own 2,604
+port buffers. The tile was placed by ``make tile-place`` at commit 61d4dc1 and
+the base by ``make column-place`` at commit 3ada196, on an abstract of the
+placed tile.
+
+.. table::
+
+   ==============  ================  ==================
+   Region          Plan's estimate   Placed at N = 20
+   ==============  ================  ==================
+   tile            22,000            10,095
+   base            17,000            15,664
+   column total    193,000           96,424
+   ==============  ================  ==================
+
+The column therefore places about half the instances that the plan expected.
+The run record Channel Count gives the runs behind both tables.
 
 2. Pipeline
 ===========
@@ -334,48 +358,58 @@ later tile then captures with 1.25 ns of hold margin and 3.75 ns for setup.
 Down segments need no latch, because their capture clock is the earlier one
 and its edge in the same period comes 1.25 ns before the launch.
 
-Chains are balanced within 5% of the longest. Each tile contributes the same
-count to each chain, and the balance is set by the split of the base segments.
-At the flip-flop estimates of section 1.3 a chain holds about 2,560 flip-flops,
-which takes 12.8 us to load at 200 MHz.
+Chains are balanced within 5% of the longest. A tile's 2,381 flip-flops do not
+divide by eight, so its shares of the eight chains cannot all be equal, and
+the balance is set by the split of the base segments. At the counts of
+section 1.3 a chain holds about 3,210 flip-flops, which takes about 16 us to
+load at 200 MHz.
 
 7. Floorplan
 ============
 
-The sizes in this section are derived from the cell estimates at N = 16.
-The floorplan is derived again from the first synthesis, and the figures here
-are replaced then.
+The floorplan was derived again from the first synthesis and placement at
+N = 20. The derivations are given in Budgets and Sizes (section Tile Outline)
+for the tile and in Floorplan and Grid (section Outline) for the column, and
+this section states the result. The plan's outlines at N = 16, a tile of about
+102 x 51 um and a column of about 115 x 540 um, no longer apply.
 
 7.1 Tile outline
 ----------------
 
 The 58% utilization is measured on the final database, as standard-cell area
-with taps over the tile area less the keep-out. Taps, the clock tree, repair and
-scan add 15 to 25% to the synthesized area in ASAP7, so the outline is sized for
-the synthesized cells to fill 48% of that area. The first estimate takes
-0.36 um2 per scan flip-flop and 0.10 um2 per other cell, as listed below.
+with taps over the tile area less the keep-out. The plan sized the outline for
+the synthesized cells to fill 48% of that area, on the growth of 15 to 25% that
+a logic block usually sees in ASAP7. The tile has 2,639 ports for 7,369 cells,
+and its scan flip-flops and port buffers grew the synthesized area by 34% at
+placement. The outline is therefore sized from the measured growth, and the
+48% rule is dropped. Under that rule the same growth would finish near 67%.
+
+The tile figures at N = 20 are listed below. They come from ``make
+tile-place`` at commit 61d4dc1, except the final utilization, which is an
+estimate.
 
 .. table::
 
-   ===========================================  ==========  ===========
-   Item                                         Count       Area (um2)
-   ===========================================  ==========  ===========
-   scan flip-flops                              1,905       686
-   other cells                                  20,095      2,010
-   synthesized cells                            22,000      2,695
-   area less the keep-out, at 48%                           5,615
-   keep-out, 10 x 10 um                                     100
-   tile outline                                             5,715
-   ===========================================  ==========  ===========
+   ==========================================  ===============================
+   Figure                                      Value
+   ==========================================  ===============================
+   synthesized cells                           7,369 (2,381 flip-flops)
+   synthesized area                            1,103.4 um2
+   placed instances                            10,095 (2,604 port buffers)
+   placed cell area                            1,482.7 um2
+   taps                                        488 (14.2 um2)
+   outline                                     74.52 x 37.26 um, 2:1
+   rows and sites                              138 x 1,380
+   area less the keep-out                      2,676.6 um2
+   utilization at placement                    55.9%
+   utilization at the final database           about 57.8%
+   setup WNS and TNS at SS, before the tree    +245.5 ps, 0
+   hold WNS at FF                              +2.0 ps
+   ==========================================  ===============================
 
-At 2:1, long east-west, the outline is 106.92 x 53.46 um, which is 1,980 sites
-(0.054 um) by 198 rows (0.27 um). The synthesized cells then fill 48.0%, and
-growth of 15 to 25% places the final utilization between 55% and 60%. The tile
-has no core margin or ring, and its rows fill the outline.
-
-The outline replaces an earlier estimate of about 102 x 51 um, which left room
-for about 2,450 um2 of synthesized cells, less than the 2,695 um2 counted
-above.
+The row count is even, so all eight tiles share one row parity in the column.
+The tile has no core margin or ring, and its rows fill the outline. The outline
+is derived again if the final utilization lands outside 57% to 59%.
 
 7.2 Keep-out
 ------------
@@ -396,79 +430,74 @@ the column are listed below from south to north.
 
 .. table::
 
-   ===============  ==============  ==============  ===================================================
-   Region           Rows            Height (um)     Contents
-   ===============  ==============  ==============  ===================================================
-   base             204             55.08           intake on the south, issue registers on the north,
-                                                    APB and clock multiplexers on the west
-   channel (x8)     30 each         8.10 each       below each tile, pair multiplexers, clock buffers
-   tile (x8)        198 each        53.46 each      one tile
-   top margin       10              2.70            chain turns
-   column           2,038           550.26
-   ===============  ==============  ==============  ===================================================
+   ===============  ==========  =============  ===================================================
+   Region           Rows        Height (um)    Contents
+   ===============  ==========  =============  ===================================================
+   base             282         76.14          intake on the south, issue registers on the north,
+                                               APB and clock multiplexers on the west
+   channel (x8)     30 each     8.10 each      below each tile, pair multiplexers
+   tile (x8)        138 each    37.26 each     one tile, with a strip on each side
+   top margin       10          2.70           chain turns
+   column           1,636       441.72         84.888 um wide
+   ===============  ==========  =============  ===================================================
 
-The base is sized at the tile's density for its estimated 3,070 um2 of
-synthesized cells. Channels are planned at 8 um and must stay at or below
-10 um. Each region is a whole number of rows, and the even row counts of the
-tile and the channel put all eight tiles on the same row parity.
+The column is the tile width plus two side strips of 96 sites (5.184 um). Tile
+halos are 0.486 um across and 0.27 um up and down, which leaves 87 sites of row
+in each strip, room for 16 of the smallest buffers per row. The strips hold one
+buffer per ``ctrl_*`` port, 480 on each side of a tile and 7,680 in all.
+Channels are 8.10 um, within the 10 um allowed. Each region is a whole number
+of rows.
 
-A side strip of 5 um runs east and west of the tiles and channels, with one
-buffer per ``ctrl_*`` port and its taps. Halos around the tiles are 0.5 um at
-most, which leaves 4.5 um of strip, or 16 of the smallest buffers (0.27 um
-wide) per row. The 384 buffers beside one tile at N = 16 take about one eighth
-of its 198 rows. With the strips, the column outline is about 117 x 550 um,
-against an earlier estimate of 115 x 540 um. The column's rows line up with the channels
-and strips so that each holds full rows.
+The base is sized for 58% at the final database from the column synthesis at
+N = 20 (15,089 cells, 6,660 flip-flops, 2,733 um2), as derived in Floorplan and
+Grid (section Base). It is 76.14 um tall against the plan's 50 um, because the
+column is narrower than planned. The 138-row tile is not on the 32-row step
+that keeps the column's M4 and M6 tracks in line with the tile's, so the stack
+uses the 8-row step and the tiles' M6 side pins lie up to 48 nm off the
+column's M6 tracks (Floorplan and Grid, section Up the stack).
+
+The first column placement (``make column-place`` at commit 3ada196) gave a
+setup WNS of +177 ps at SS with ideal clocks. It ran on an abstract of the
+placed tile, so this figure is an estimate.
 
 7.4 Pins
 --------
 
 Bit i of ``in_*`` and ``out_*`` lies at the same x on the south and north edges,
 so each connection crosses a channel as one straight vertical wire. North and
-south pins use M5 and M3. Side pins use M4 and M6, between the M6 supply straps.
-East pins lie below the keep-out, and north pins west of it. Each pin takes two
-tracks. The pitches in the table come from the ASAP7 technology LEF. The M5 and
-M6 straps are taken to leave 80% of their tracks free until the tile's grid is
-drawn.
+south pins use every second M3 and M5 track. Side pins use every M4 track and
+every second M6 track, between the M6 supply straps. East pins lie below the
+keep-out, and north pins west of it. South pins keep to the span of the north
+pins, although the south edge has no keep-out.
+
+The plan gave every pin two tracks. At the outline of section 7.1 the east edge
+then holds 442 pins below the keep-out against the 480 that N = 20 needs, and a
+tile tall enough for them (39.2 um) would finish near 52%. Side pins therefore
+take every M4 track. The column's side pins beside the tiles follow the same
+rule. The pins of the placed tile at N = 20 are listed below against the sites
+of each edge.
 
 .. table::
 
-   =======  ===========  ===========  ================  ================
-   Layer    Direction    Pitch (um)   Pin pitch (um)    Pins per um
-   =======  ===========  ===========  ================  ================
-   M3       vertical     0.036        0.072             13.9
-   M4       horizontal   0.048        0.096             10.4
-   M5       vertical     0.048        0.096             8.3 with straps
-   M6       horizontal   0.064        0.128             6.25 with straps
-   =======  ===========  ===========  ================  ================
+   =====  ===========  ============  ==========================================  =======
+   Edge   Pins needed  Pins, N = 20  Layers                                      Sites
+   =====  ===========  ============  ==========================================  =======
+   north  41N + 19     839           M3 and M5, every second track               1,451
+   south  41N + 20     840           M3 and M5, every second track               1,451
+   west   24N          480           M4 every track, M6 every second track       995
+   east   24N          480           M4 every track, M6 every second track       722
+   =====  ===========  ============  ==========================================  =======
 
-North and south edges thus hold 22.2 pins per um over the width W less the
-keep-out, and the side edges 16.7 pins per um, over the height H on the west
-and H less 10 um on the east. The north edge needs 41N + 19 pins, the south
-edge 41N + 20 and each side edge 24N. The synthesized area grows as
-168.4 um2 per channel, so the outline and its capacity follow N as listed
-below.
-
-.. table::
-
-   ===  ==================  ===============  ===============  ==============  ==============
-   N    Outline (um)        North, need/cap  South, need/cap  East, need/cap  West, need/cap
-   ===  ==================  ===============  ===============  ==============  ==============
-   12   92.9 x 46.4         511 / 1,841      512 / 1,841      288 / 607       288 / 774
-   14   100.1 x 50.1        593 / 2,003      594 / 2,003      336 / 668       336 / 834
-   16   106.9 x 53.5        675 / 2,154      676 / 2,154      384 / 724       384 / 891
-   18   113.3 x 56.6        757 / 2,295      758 / 2,295      432 / 777       432 / 944
-   20   119.3 x 59.7        839 / 2,429      840 / 2,429      480 / 828       480 / 994
-   ===  ==================  ===============  ===============  ==============  ==============
-
-The east edge is the tightest. With M4 and M6 it holds the pins of any N up to
-70, and with M4 alone up to 22, so the pin capacity sets no bound inside the
-range of 12 to 20. South pins are kept within the same span as the north pins,
-although the south edge has no keep-out.
+The capacity of each edge as a function of N is given in Budgets and Sizes
+(section Capacity as a function of N). With these rules every edge holds the
+pins of every N from 12 to 20, so the pin capacity sets no bound in that range.
 
 The column's fetch, credit, sync, clock and reset pins are on the south edge of
-the base. APB, test, scan and the four test clocks are on its west edge. Tile
-k's ``ctrl_west`` and ``ctrl_east`` bits leave the column beside tile k.
+the base, and each fetch pin takes the x of the tile 0 input that it feeds
+where the track is free (Floorplan and Grid, section Pins). APB, test, scan and
+the four test clocks are on the west edge of the base. Tile k's ``ctrl_west``
+and ``ctrl_east`` bits leave the column beside tile k, each at its tile pin's
+height.
 
 8. Power
 ========
@@ -488,6 +517,9 @@ The supply grid of each level is listed below.
    column    M8             straps
    column    M9             bump pads on a 50 um pitch, alternating VDD and VSS
    ========  =============  =========================================================
+
+At the column outline of section 7.3 there are two columns of nine pads,
+centred on the outline.
 
 The static IR drop limit is 3% per rail at 1.25 times peak power. Static drop
 is proportional to current, so the limit is 2.4% at the measured peak. A cell in
