@@ -6,12 +6,12 @@ The instruction control unit (ICU) column issues the statically scheduled
 instruction streams of one hemisphere of the inference accelerator. It takes
 instruction words from the fetch unit on N valid/credit channels (N = 20),
 holds them in four-entry queues in its base, and issues up to one word per
-channel per cycle into a stack of eight identical superlane tiles. Each tile decodes the words it
-receives into 48-bit slice controls for N/2 slices on its west side and N/2 on
-its east side, and passes the words to the tile above one cycle later. The
-compiler fixes the issue cycle of each instruction, and no handshake exists
-past the intake. The design is implemented in ASAP7 and signed off at 1.0 GHz at
-SS 0.63 V 100 C with staggered-clock full scan.
+channel per cycle into a stack of eight identical superlane tiles. Each tile
+decodes the words it receives into 48-bit slice controls for N/2 slices on its
+west side and N/2 on its east side, and passes the words to the tile above one
+cycle later. The compiler fixes the issue cycle of each instruction, and no
+handshake exists past the intake. The design is implemented in ASAP7 and
+signed off at 1.0 GHz at SS 0.63 V 100 C with staggered-clock full scan.
 
 The behaviour at the ports and registers is given in the interface
 specification. This document covers the structure, timing, floorplan, power
