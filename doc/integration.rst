@@ -38,12 +38,38 @@ the netlist, the SPEF and the SDC of those modes.
 2. Placement
 ============
 
-Each hemisphere takes one column. At the first floorplan the outline is about
-117 x 550 um, long north-south, and the LEF gives the final size. The fetch unit
-is placed south of the column, the slices of each tile beside that tile on the
-west and east, and the APB and test connections reach the west edge of the base.
-The column's M9 bump pads must fall on the chip's bump grid, which fixes the
-column's position to a multiple of the 50 um pitch.
+Each hemisphere takes one column. The outline is 84.888 x 441.72 um, long
+north-south, at the first placement with 20 channels, and the LEF gives the
+final size. The fetch unit is placed south of the column, the slices of each
+tile beside that tile on the west and east, and the APB and test connections
+reach the west edge of the base. Tile k lies at (5.184, 84.24 + 45.36k) um from
+the column's origin and is 74.52 x 37.26 um.
+
+The column's 18 M9 bump pads are 16 um square and must fall on the chip's bump
+grid. Their centres lie at x = 17.444 and 67.444 um and at y = 20.86 + 50j um
+(j = 0 to 8) from the column's origin. The pad at (17.444, 20.86) is VDD, and
+the nets alternate in both directions. The column's origin therefore lies
+17.444 um west and 20.86 um south of a VDD bump.
+
+The column has 20 channels and issues up to 20 instructions per cycle. The
+ports whose width follows the channel count are listed below.
+
+.. table::
+
+   ==================================  ========================  ==========================
+   Port                                Width                     Edge
+   ==================================  ========================  ==========================
+   ``fetch_valid``, ``fetch_credit``   20                        south of the base
+   ``fetch_word``                      800                       south of the base
+   ``ctrl_west``                       3,840, 480 per tile       west, beside each tile
+   ``ctrl_east``                       3,840, 480 per tile       east, beside each tile
+   ==================================  ========================  ==========================
+
+Tile k drives ``ctrl_west[480k +: 480]`` and ``ctrl_east[480k +: 480]``. Each
+control pin lies at the height of the tile pin that drives it, on M4 or M6.
+The M4 pins can sit on adjacent tracks (0.048 um), so the slice wiring must
+meet each pin on its own track. Each fetch pin lies at the x of
+the tile 0 input that it feeds where the track is free.
 
 3. Clocks
 =========
@@ -101,7 +127,9 @@ again. The timing of the release is given in the interface specification
 Each column is an APB3 slave on ``pclk`` with a 12-bit byte address and 32-bit
 data, selected by its own ``psel`` from the chip's APB bridge. Local registers
 answer with no wait state, and registers on the core side add wait states.
-Errors end with ``pslverr``. The register map is in the interface specification
+Errors end with ``pslverr``. Once raised, ``pready`` stays high with ``prdata``
+and ``pslverr`` until the edge at which ``psel`` and ``penable`` are sampled high
+with it (Interface Specification, section Transfers). The register map is in the interface specification
 (section Register map).
 
 7. Scan
@@ -143,8 +171,9 @@ drop of the package and the chip's bumps is outside its share.
 Each tile keeps out 10 x 10 um at its northeast corner for a supply droop
 monitor. The area is free of cells and of routing on M1 to M7, except the
 column's M7 to M9 supply straps, which cross it and can supply the monitor. The
-LEF gives the eight areas. At the first floorplan the lower left corner of tile
-k's area lies at about (101.9, 106.6 + 61.56k) um from the column's origin.
+LEF gives the eight areas. At the first placement with 20 channels the lower
+left corner of tile k's area lies at (69.704, 111.50 + 45.36k) um from the
+column's origin.
 
 10. Status
 ==========
