@@ -66,10 +66,10 @@ ports whose width follows the channel count are listed below.
    ==================================  ========================  ==========================
 
 Tile k drives ``ctrl_west[480k +: 480]`` and ``ctrl_east[480k +: 480]``. Each
-control pin lies at the height of the tile pin that drives it, on M4 or M6.
-The M4 pins can sit on adjacent tracks (0.048 um), so the slice wiring must
-meet each pin on its own track. Each fetch pin lies at the x of
-the tile 0 input that it feeds where the track is free.
+control pin lies on M4 or M6 at the height of the tile pin that drives it, or
+on the nearest free M6 track. The M4 pins can sit on adjacent tracks
+(0.048 um), so the slice wiring must meet each pin on its own track. Each fetch
+pin lies at the x of the tile 0 input that it feeds where the track is free.
 
 3. Clocks
 =========
