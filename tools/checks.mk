@@ -228,16 +228,22 @@ scan-shift-test: $(SCAN_SHIFT_DIR)/cells.v
 # Flat timing
 # ============================================================================
 
-# Netlists and parasitics of the sign-off runs, or the hand-off views
-SIGNOFF_TILE   ?= $(BUILD)/signoff/tile
-SIGNOFF_COLUMN ?= $(BUILD)/signoff/column
+# Netlists and parasitics of the hand-off views, or of the sign-off runs
+SIGNOFF_TILE   ?= $(call first_file,$(BUILD)/signoff/tile-func $(BUILD)/signoff/tile)
+SIGNOFF_COLUMN ?= $(call first_file,$(BUILD)/signoff/column-func $(BUILD)/signoff/column)
 first_file      = $(firstword $(wildcard $(1)) $(lastword $(1)))
+TILE_VIEWS_OUT   := $(BUILD)/flow_tile/views
+COLUMN_VIEWS_OUT := $(BUILD)/flow_column/views
+SPEF_CORNER_slow := SS
+SPEF_CORNER_fast := FF
 
-FLAT_TILE_NETLIST   ?= $(call first_file,$(SIGNOFF_TILE)/layout/final.v $(BUILD)/flow_tile/views/icu_tile.v)
-FLAT_COLUMN_NETLIST ?= $(call first_file,$(SIGNOFF_COLUMN)/layout/final.v $(BUILD)/flow_column/views/icu_column.v)
-FLAT_SPEF_CORNER_slow := SS
-FLAT_SPEF_CORNER_fast := FF
-flat_spef = $(call first_file,$(1)/parasitics/$(FLAT_SPEF_CORNER_$(2))*.spef $(1)/parasitics/$(FLAT_SPEF_CORNER_$(2)).spef)
+FLAT_TILE_NETLIST   ?= $(call first_file,$(TILE_VIEWS_OUT)/icu_tile.v $(SIGNOFF_TILE)/layout/final.v)
+FLAT_COLUMN_NETLIST ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column.v $(SIGNOFF_COLUMN)/layout/final.v)
+flat_spef = $(call first_file,$(1)_$(3).spef $(2)/parasitics/$(SPEF_CORNER_$(3))*.spef)
+FLAT_TILE_SPEF_slow   ?= $(call flat_spef,$(TILE_VIEWS_OUT)/icu_tile,$(SIGNOFF_TILE),slow)
+FLAT_TILE_SPEF_fast   ?= $(call flat_spef,$(TILE_VIEWS_OUT)/icu_tile,$(SIGNOFF_TILE),fast)
+FLAT_COLUMN_SPEF_slow ?= $(call flat_spef,$(COLUMN_VIEWS_OUT)/icu_column,$(SIGNOFF_COLUMN),slow)
+FLAT_COLUMN_SPEF_fast ?= $(call flat_spef,$(COLUMN_VIEWS_OUT)/icu_column,$(SIGNOFF_COLUMN),fast)
 
 FLAT_CORNERS := slow fast
 FLAT_MODES   := func capture
@@ -246,13 +252,14 @@ FLAT_LIBS_fast = $(call kit_libs,FF)
 
 flat_check = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
              FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
-             FLAT_TILE_SPEF=$(call flat_spef,$(SIGNOFF_TILE),$(1)) FLAT_COLUMN_SPEF=$(call flat_spef,$(SIGNOFF_COLUMN),$(1)) \
+             FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(1)) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF_$(1)) \
              FLAT_SDC=$(COLUMN_SDC) FLAT_REPORT=$(3) sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@echo "flat-timing: $(FLAT_COLUMN_NETLIST) with $(FLAT_TILE_NETLIST)"
+	@echo "parasitics: $(foreach corner,$(FLAT_CORNERS),$(FLAT_COLUMN_SPEF_$(corner)) $(FLAT_TILE_SPEF_$(corner)))"
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	    $(call flat_check,$(corner),$(mode),$(CHECKS_BUILD)/flat/$(corner)_$(mode).rpt) \
@@ -276,10 +283,10 @@ flat-timing-test:
 
 # The shift runs are the second sign-off configuration of each level.
 IR_PICTURES        ?= doc/images
-IR_RUN_tile_func   ?= $(SIGNOFF_TILE)
-IR_RUN_column_func ?= $(SIGNOFF_COLUMN)
-IR_RUN_tile_shift  ?= $(call first_file,$(BUILD)/signoff/tile-shift $(BUILD)/signoff/tile_shift)
-IR_RUN_column_shift ?= $(call first_file,$(BUILD)/signoff/column-shift $(BUILD)/signoff/column_shift)
+IR_RUN_tile_func    ?= $(SIGNOFF_TILE)
+IR_RUN_column_func  ?= $(SIGNOFF_COLUMN)
+IR_RUN_tile_shift   ?= $(call first_file,$(BUILD)/signoff/tile_shift $(BUILD)/signoff/tile-shift)
+IR_RUN_column_shift ?= $(call first_file,$(BUILD)/signoff/column_shift $(BUILD)/signoff/column-shift)
 
 .PHONY: ir-maps
 ir-maps:
