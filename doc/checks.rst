@@ -1,0 +1,153 @@
+=============================
+ICU Column: Project Checks
+=============================
+
+The sign-off command judges timing, electrical rules, crossings, the layout
+decks and IR drop of each level. The targets of the specification that it
+does not measure are held by the project's own checks, which read the
+layouts, netlists, chain definitions and sign-off reports of a build. Each
+check is a make target, fails when a limit is missed, and also fails when
+it cannot read or recognize its input. Each has a bad case in
+``tests/cases/checks`` that must fail with the lines of its ``.expect``
+file.
+
+1. Checks
+=========
+
+The checks, their limits and their commands are listed below. The limits
+are the specification's (sections 6 to 9).
+
+.. table::
+
+   ========================  ==================================================  ===================  ============================  ===================
+   Check                     Measures                                            Limit                Command                       Bad case
+   ========================  ==================================================  ===================  ============================  ===================
+   SLVT share                SLVT cells over counted cells, per level            32% at most          ``make check-cells LEVEL=L``  ``cells_share``
+   hold-buffer share         hold buffer area over counted cell area             under 8%             ``make check-cells LEVEL=L``  ``cells_share``,
+                                                                                                                                    ``cells_unlogged``
+   keep-out, tile            cells, pins, wires and supply in the 10 x 10 um     none                 ``make check-keepout``        ``keepout_tile``
+                             northeast corner
+   keep-out, column          column cells and signal wires over each tile's      none, supply on M7   ``make check-keepout``        ``keepout_column``
+                             keep-out, M7 signal blockage                        to M9 allowed
+   channels                  gap from the base to tile 0 and between tiles       10 um at most        ``make check-channels``       ``channels_column``
+   side strips               strip width, rows and one buffer per ``ctrl_*``     5 um at least        ``make check-channels``       ``channels_column``
+                             port beside every tile
+   scan chains               count, order of segments, lockup latches,           8 chains, 5%         ``make check-chains``         ``chains_tile``,
+                             synchronizer ends, balance, definitions                                                                ``chains_column``
+   scan shift                flush and random pattern through every chain on     no mismatch          ``make scan-shift``           ``scan_broken``
+                             the final netlists
+   flat timing               setup and hold through the tiles, inter-tile        slack 0 ps,          ``make flat-timing``          ``flat_skew``
+                             clock skew, SS and FF, func and capture             skew 20 ps
+   IR maps                   picture and worst drop of every supply net, both    none (drawn only)    ``make ir-maps``              ``ir_bad``
+                             levels, func and shift
+   ========================  ==================================================  ===================  ============================  ===================
+
+``make checks`` runs every check, and ``make checks-test`` every bad case
+but the shift simulation's, which cuts a chain of the real design and runs
+as ``make scan-shift-test`` after ``make scan-shift``. The logs go to
+``build/checks``. A check reads the final DEF of a level from its hand-off
+views when they exist, and the placed DEF until then.
+
+2. Cell Shares
+==============
+
+Cells are counted at one level from its DEF and the kit's LEF. Taps, end
+caps, fill and decap cells are left out, and so are the tiles at the column
+level, so each level is judged on its own cells. An SLVT cell is one whose
+master ends in ``_SL``.
+
+Hold buffers are the cells that hold repair inserted, which it names
+``hold`` and a number. The names are held to the flow's logs of the stages
+that made the DEF, which report how many buffers each repair inserted. A
+later repair can remove some of them but add none under that name, so the
+check cannot run when more cells carry the name than the logs report, or
+when the logs report hold buffers and no cell carries the name. Hold
+buffers inserted by hand in an ECO must follow the same naming.
+
+3. Keep-out, Channels and Strips
+================================
+
+The keep-out of a tile is the 10 x 10 um square at the northeast corner of
+its outline. At the tile level no cell, pin, signal wire or supply shape of
+any layer may overlap it. Wires are judged by their drawn width, so a wire
+whose edge alone enters the square is a miss. At the column level the
+square is taken from each tile instance and its orientation. No column cell
+or signal wire of any layer may overlap it, supply shapes on M1 to M6 are
+misses, and supply straps and pads on M7 to M9 are counted but allowed. An
+M7 blockage for signals must cover every keep-out.
+
+Channels are measured from the column DEF. The channel between two tiles is
+the gap between their outlines. The base has no outline of its own, so its
+top is the top of the highest cell below tile 0 that lies outside the soft
+placement blockages of the channels and strips. A strip is the space
+between the die edge and a tile. It must be at least 5 um wide, hold rows
+beside every tile, and hold the buffer that drives each ``ctrl_*`` port of
+its side.
+
+4. Scan Chains
+==============
+
+The chains are traced in each level's final DEF from the scan inputs,
+through buffers and inverters, along scan inputs of flip-flops and data
+inputs of lockup latches, to a scan port or a tile's scan pin. At the
+column the trace crosses each tile by the tile's own traced segments. Each
+traced segment is compared with its line in the chain definitions, which
+give the segment's input and output, flip-flop count, inversions, lockup
+latch and flip-flops in shift order.
+
+Every chain must enter at ``scan_in[c]``, pass a base segment, go up
+through tiles 0 to 7, turn above tile 7, come down through tiles 7 to 0,
+pass a second base segment and leave at ``scan_out[c]``. Every up segment
+must end in a lockup latch, no down segment may hold one, no segment may
+end on the first stage of a synchronizer (a ``stage1`` register), and the
+shortest chain must be within 5% of the longest. The check writes each
+chain's length and inversions to ``build/checks/chains.txt`` for the shift
+simulation.
+
+5. Scan Shift Simulation
+========================
+
+The final column netlist and the tile netlist are simulated in the
+simulator without delays. Cell models are read from the kit's typical
+Liberty of every flavour, whose flip-flops load on nonblocking assignments,
+so that flip-flops behind clock trees of different depths do not race. The
+clock gates have no Liberty function and are modelled in
+``scripts/scan_shift_cells.v``.
+
+``test_mode`` and ``scan_en`` are held at 1, ``test_clk0`` to ``test_clk3``
+run at 5.0 ns, rising at 0, 1.25, 2.5 and 3.75 ns, and the functional
+clocks are held low. Each chain takes a flush of 0011 for the longest
+chain's length plus 16 bits, then random bits for twice that length. The
+input changes at each falling edge of ``test_clk0`` and the output is
+strobed just before it. After rising edge t, the output of a chain of n
+flip-flops must show the bit that entered at edge t - n + 1, inverted when
+the chain's inversion count is odd. An unknown output is a mismatch.
+
+6. Flat Timing
+==============
+
+The column is timed flat in OpenSTA, with the column netlist and
+parasitics and the tile netlist and parasitics read under each of the
+eight tile instances. Each of the four runs, SS and FF in func and capture,
+reads the column constraints of its mode and propagates the clocks. A run
+misses when its worst setup or hold slack is negative.
+
+The clock arrival at a register is the mean of its early and late arrival.
+A tile's arrival is the mean over its flip-flops, and the inter-tile skew is
+the largest difference between the arrivals of any two tiles. The skew of
+adjacent tiles and the base's arrival are reported beside it. The worst
+paths are written to ``build/checks/flat``.
+
+7. IR Drop Maps
+===============
+
+The maps are drawn from the voltage files of each sign-off run, one picture
+for each supply net, level and mode, as
+``doc/images/ir_LEVEL_MODE_NET.png``. Each picture shows the worst drop of
+the instance pins in bins of 0.5 um at the tile and 2 um at the column, on
+a scale from no drop (blue) to the level's limit (red), with the worst drop
+marked on the scale bar. The drop of a power net is taken from the
+supply that the sign-off report implies, and that of a ground net from 0 V.
+The map does not judge the drop, which the sign-off command does, but it
+cannot run when a voltage file is missing or unreadable, or when its pins
+disagree with the report by more than 1%.
