@@ -10,6 +10,10 @@ include tools/tile.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
+# ============================================================================
+# Tile flow
+# ============================================================================
+
 .PHONY: tile-synth
 tile-synth: $(TILE_NETLIST)
 
@@ -24,6 +28,18 @@ tile-gds: $(TILE_FINAL_GDS)
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS_DIR)/README
+
+# ============================================================================
+# Tile sign-off
+# ============================================================================
+
+# The shift variant takes power and IR drop from the bench's shift run.
+.PHONY: tile-signoff tile-signoff-shift
+tile-signoff: tile-views
+	signoff run signoff/tile.toml
+
+tile-signoff-shift: tile-views
+	signoff run signoff/tile.toml -D variant=shift -D workload=shift
 
 # ============================================================================
 # Floorplan check

@@ -5,9 +5,19 @@
 include = "signoff/tile.limits.toml"
 design  = "designs/tile.json"
 
+# The shift variant takes its power, and so its IR drop, from the bench's
+# shift run in mode shift:
+#   signoff run signoff/tile.toml -D variant=shift -D workload=shift
+name = "tile-$variant"
+
+[vars]
+variant  = "func"
+workload = "workload"
+
 [files]
 synth = "build/flow_tile/synth/icu_tile.v"
-def   = "build/flow_tile/icu_tile.def"
+def   = "build/flow_tile/views/icu_tile.def"
+gds   = "build/flow_tile/views/icu_tile.gds"
 
 # One constraint file serves every mode; ICU_MODE picks the mode's clock,
 # case analysis and budgets.
@@ -101,3 +111,28 @@ output_ns = [-0.01, 0.46]
 name      = ["ctrl_east*", "ctrl_west*"]
 modes     = ["shift", "capture"]
 output_ns = [-0.01, 2.06]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+mode     = "$variant"
+workload = "test=$workload"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Scan is inserted by the layout flow, so the final netlist is compared with
+# the RTL in func, with the test controls held.
+[[inserted]]
+hold   = { scan_en_in = 0, test_mode_in = 0 }
+ports  = ["scan_up_*", "scan_down_*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_up_lockup_*"]
+reason = "each up segment ends in a lockup latch, open while clk is low, because the tile above may shift 1.25 ns later"
