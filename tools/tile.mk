@@ -184,22 +184,28 @@ TILE_CORNER_fast    := FF
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_MODES   := func shift capture
 
+TILE_VIEW_STAMP   := $(TILE_VIEWS_DIR)/inputs.sum
+
+$(TILE_VIEW_STAMP): tile-always $(TILE_FINAL_DB) $(TILE_FINAL_GDS)
+	@$(call write_stamp,$@,$(TILE_FINAL_DB) $(TILE_ECO)/6_final.v $(TILE_FINAL_GDS) constraints/tile.sdc \
+	    flow/tile/views.tcl flow/common/scan_chains.tcl flow/common/write_def.tcl,,$(THREADS))
+
 # The final database keeps the keep-out's routing blockage, which the stock
 # final DEF leaves out.
-$(TILE_DEF): $(TILE_FINAL_DB) flow/common/write_def.tcl
+$(TILE_DEF): $(TILE_VIEW_STAMP)
 	mkdir -p $(TILE_VIEWS_DIR)
 	DB=$(TILE_FINAL_DB) DEF=$@ $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl \
 	    > $(TILE_VIEWS_DIR)/def.log 2>&1 || { cat $(TILE_VIEWS_DIR)/def.log; exit 1; }
 
-$(TILE_VIEWS_DIR)/icu_tile.gds: $(TILE_FINAL_GDS)
+$(TILE_VIEWS_DIR)/icu_tile.gds: $(TILE_VIEW_STAMP)
 	mkdir -p $(TILE_VIEWS_DIR)
-	cp $< $@
+	cp $(TILE_FINAL_GDS) $@
 
-$(TILE_VIEWS_DIR)/icu_tile.v: $(TILE_FINAL_DB)
+$(TILE_VIEWS_DIR)/icu_tile.v: $(TILE_VIEW_STAMP)
 	mkdir -p $(TILE_VIEWS_DIR)
 	cp $(TILE_ECO)/6_final.v $@
 
-$(TILE_CHAIN_DEFS): $(TILE_FINAL_DB) flow/common/scan_chains.tcl
+$(TILE_CHAIN_DEFS): $(TILE_VIEW_STAMP)
 	mkdir -p $(TILE_VIEWS_DIR)
 	DB=$(TILE_FINAL_DB) CHAINS_FILE=$@ $(PNR_EXE) -exit -no_init flow/common/scan_chains.tcl \
 	    > $(TILE_VIEWS_DIR)/chains.log 2>&1 || { cat $(TILE_VIEWS_DIR)/chains.log; exit 1; }
@@ -207,7 +213,7 @@ $(TILE_CHAIN_DEFS): $(TILE_FINAL_DB) flow/common/scan_chains.tcl
 
 # The views of one corner are written in a session with that corner alone, so
 # that the fast model keeps its own clock-to-output times.
-$(TILE_VIEWS_DIR)/icu_tile_%.lib: $(TILE_FINAL_DB) constraints/tile.sdc flow/tile/views.tcl
+$(TILE_VIEWS_DIR)/icu_tile_%.lib: $(TILE_VIEW_STAMP)
 	mkdir -p $(TILE_VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS_DIR) VIEW_LIBS="$(call corner_libs,$(TILE_CORNER_$*))" \
 	VIEW_MODES="$(TILE_VIEW_MODES)" VIEW_LEF=$(if $(filter slow,$*),1,0) \
@@ -221,7 +227,7 @@ $(TILE_VIEWS_DIR)/icu_tile_%.spef $(TILE_VIEWS_DIR)/icu_tile_%.insertion: $(TILE
 
 # The constraints of each mode as the final database resolves them, with the
 # port budgets counted from the slow corner's mean clock arrival.
-$(TILE_VIEWS_DIR)/icu_tile_%.sdc: $(TILE_VIEWS_DIR)/icu_tile_slow.lib constraints/tile.sdc flow/tile/views.tcl
+$(TILE_VIEWS_DIR)/icu_tile_%.sdc: $(TILE_VIEWS_DIR)/icu_tile_slow.lib
 	VIEW_MODE=$* VIEW_DIR=$(TILE_VIEWS_DIR) VIEW_LIBS="$(call corner_libs,SS)" \
 	VIEW_SPEF=$(TILE_VIEWS_DIR)/icu_tile_slow.spef DB=$(TILE_FINAL_DB) FLOW_SDC=constraints/tile.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -274,7 +280,10 @@ $(TILE_EQUIV)/ref/ref.v: $(TILE_EQUIV)/ref.sum
 	    --findings $(TILE_EQUIV)/ref/findings.txt -o $@ $(TILE_RTL) > $(TILE_EQUIV)/ref/ref.log 2>&1 \
 	    || { cat $(TILE_EQUIV)/ref/ref.log; exit 1; }
 
-$(TILE_EQUIV)/net/net.v: $(TILE_PLACED_DB) flow/common/equiv_netlist.tcl
+$(TILE_EQUIV)/net.sum: tile-always $(TILE_PLACED_DB)
+	@$(call write_stamp,$@,$(TILE_PLACED_DB) flow/common/equiv_netlist.tcl,,)
+
+$(TILE_EQUIV)/net/net.v: $(TILE_EQUIV)/net.sum
 	mkdir -p $(TILE_EQUIV)/net
 	DB=$(TILE_PLACED_DB) NETLIST=$(abspath $@) $(PNR_EXE) -exit -no_init flow/common/equiv_netlist.tcl \
 	    > $(TILE_EQUIV)/net/net.log 2>&1 || { cat $(TILE_EQUIV)/net/net.log; exit 1; }
