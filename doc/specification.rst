@@ -80,7 +80,7 @@ The placed counts at N = 20 are compared with the plan's estimates below. They
 leave out taps, fill, the column's port buffers and the cells in its channels
 and strips, as the plan's estimates do. The tile's count includes its own 2,604
 port buffers. The tile was placed by ``make tile-place`` at commit 61d4dc1 and
-the base by ``make column-place`` at commit 3ada196, on an abstract of the
+the base by ``make column-place`` at commit 0773b5b, on an abstract of the
 placed tile.
 
 .. table::
@@ -456,7 +456,7 @@ that keeps the column's M4 and M6 tracks in line with the tile's, so the stack
 uses the 8-row step and the tiles' M6 side pins lie up to 48 nm off the
 column's M6 tracks (Floorplan and Grid, section Up the stack).
 
-The first column placement (``make column-place`` at commit 3ada196) gave a
+The first column placement (``make column-place`` at commit 0773b5b) gave a
 setup WNS of +177 ps at SS with ideal clocks. It ran on an abstract of the
 placed tile, so this figure is an estimate.
 
