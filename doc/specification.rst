@@ -474,18 +474,20 @@ The plan gave every pin two tracks. At the outline of section 7.1 the east edge
 then holds 442 pins below the keep-out against the 480 that N = 20 needs, and a
 tile tall enough for them (39.2 um) would finish near 52%. Side pins therefore
 take every M4 track. The column's side pins beside the tiles follow the same
-rule. The pins of the placed tile at N = 20 are listed below against the sites
-of each edge.
+rule. Every pin also keeps a pitch and a width clear of the supply straps on
+its layer, because the technology asks 72 nm of spacing next to the wide M6
+straps (Tile Run 03: Pin Spacing at Routing). The pins of the tile at N = 20
+are listed below against the sites of each edge.
 
 .. table::
 
    =====  ===========  ============  ==========================================  =======
    Edge   Pins needed  Pins, N = 20  Layers                                      Sites
    =====  ===========  ============  ==========================================  =======
-   north  41N + 19     839           M3 and M5, every second track               1,451
-   south  41N + 20     840           M3 and M5, every second track               1,451
-   west   24N          480           M4 every track, M6 every second track       995
-   east   24N          480           M4 every track, M6 every second track       722
+   north  41N + 19     839           M3 and M5, every second track               1,438
+   south  41N + 20     840           M3 and M5, every second track               1,438
+   west   24N          480           M4 every track, M6 every second track       994
+   east   24N          480           M4 every track, M6 every second track       721
    =====  ===========  ============  ==========================================  =======
 
 The capacity of each edge as a function of N is given in Budgets and Sizes
