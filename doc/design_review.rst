@@ -260,16 +260,18 @@ none.
        (39.2 um) would finish near 52%.
      - serious
      - Side pins take every M4 track and every second M6 track, which gives
-       722 sites on the east edge and 995 on the west. The column's side pins
-       follow the same rule (Specification, section Pins).
+       721 sites on the east edge and 994 on the west with the pins clear of
+       the wide straps. The column's side pins follow the same rule
+       (Specification, section Pins).
      - ``scripts/check_floorplan`` pin sides and layers, and the router's
        DRC count on the routed tile for pin access
    * - C-4
      - The north edge carries 41N + 19 = 839 pins at N = 20 on every second
-       M3 and M5 track, west of the keep-out, where 63.44 um give 1,451 sites.
-       The south edge carries 840 pins in the same span.
+       M3 and M5 track, west of the keep-out, where 63.44 um give 1,438 sites
+       with the pins clear of the wide straps. The south edge carries 840
+       pins in the same span.
      - none
-     - The edge holds its pins with 612 sites to spare, and every N from 12
+     - The edge holds its pins with 599 sites to spare, and every N from 12
        to 20 fits (Budgets and Sizes, section Capacity as a function of N).
      - ``scripts/check_floorplan`` pin sides and layers, in and out pairs
        aligned
