@@ -600,14 +600,17 @@ The locked limits are ``signoff/tile.limits.toml`` and
 same limits that takes its power from the shift run, for the IR drop in shift.
 
 Scripts of the project measure what the command does not, as listed below.
+The Project Checks document gives the command and bad case of each.
 
 .. table::
 
    ==============================  ===========================================================  ====================
    Script                          Measures                                                     Limit
    ==============================  ===========================================================  ====================
-   ``scripts/check_floorplan``     utilization of the area the keep-out leaves                  58% within one point
-   ``scripts/check_floorplan``     keep-out contents, pin sides and layers, channel widths      section 7
+   floorplan check                 utilization of the area the keep-out leaves                  58% within one point
+   floorplan check                 tile outline, pin edges and layers, routing layers           section 7
+   keep-out check                  keep-out contents at both levels                             section 7.2
+   channel check                   channel widths and side strips                               10 um, section 7.3
    flat timing                     setup and hold across the levels, inter-tile skew            20 ps
    hold-buffer share               hold buffer area over cell area, per level                   below 8%
    SLVT share                      SLVT cells over cells, per level                             32% at most
