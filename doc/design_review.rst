@@ -150,7 +150,7 @@ The findings of the first review are listed below.
      - minor
      - Strips of 5 um, channels of 8 um, halos of 0.5 um at most, and rows
        aligned.
-     - column placement, ``scripts/check_floorplan`` channel widths
+     - column placement, channel check (channel widths and strips)
    * - DR-15
      - Tester skew between the four test clock pins in capture added to the
        inter-tile hold budget.
@@ -162,7 +162,7 @@ The findings of the first review are listed below.
      - minor
      - The column blocks signal routing on M7 above each keep-out, and only
        supply straps cross it.
-     - ``scripts/check_floorplan`` keep-out, at both levels
+     - keep-out check, at both levels
    * - DR-17
      - About 6,144 strip buffers and their taps put the column's own count near
        29,000, which would distort the choice of N.
