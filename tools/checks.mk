@@ -200,7 +200,8 @@ SHIFT_SOURCES = rtl/icu_pkg.sv $(SCAN_SHIFT_DIR)/cells.v $(PLATFORM_DIR)/verilog
 shift_run = for source in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
                 [ -r $$source ] || { echo "ERROR no netlist $$source"; echo "SCAN FAIL: the simulation could not run"; exit 1; }; \
             done; \
-            timeout $(SCAN_SHIFT_TIMEOUT) poppy sim -nospecify +incdir+$(1) $(SHIFT_SOURCES) $(3) \
+            timeout $(SCAN_SHIFT_TIMEOUT) poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+                +incdir+$(1) $(SHIFT_SOURCES) $(3) \
                 --top scan_shift_tb +seed=1 > $(2) 2>&1; status=$$?; \
             grep -E "^SCAN|rror" $(2) | head -40; \
             [ $$status = 0 ] && grep -q "^SCAN PASS" $(2)
