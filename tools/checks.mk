@@ -203,7 +203,7 @@ shift_run = for source in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
             timeout $(SCAN_SHIFT_TIMEOUT) poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
                 +incdir+$(1) $(SHIFT_SOURCES) $(3) \
                 --top scan_shift_tb +seed=1 > $(2) 2>&1; status=$$?; \
-            grep -E "^SCAN|rror" $(2) | head -40; \
+            grep -iE "^scan|error" $(2) | head -40; \
             [ $$status = 0 ] && grep -q "^SCAN PASS" $(2)
 
 .PHONY: scan-shift
