@@ -131,7 +131,7 @@ $(eval $(call tile_stage,$(TILE_CTS),$(TILE_PLACE).odb $(TILE_PLACE).sdc constra
 	flow/common/wire_rc.tcl flow/common/cts_repair.tcl flow/common/place_report.tcl,Clock,\
 	$(TILE_ORFS) do-4_1_cts do-4_cts))
 
-$(eval $(call tile_stage,$(TILE_GRT),$(TILE_CTS).odb $(TILE_CTS).sdc,Global,\
+$(eval $(call tile_stage,$(TILE_GRT),$(TILE_CTS).odb $(TILE_CTS).sdc,,\
 	$(TILE_ORFS) do-5_1_grt))
 
 $(eval $(call tile_stage,$(TILE_ROUTE),$(TILE_GRT).odb $(TILE_GRT).sdc,Detailed,\
