@@ -23,10 +23,10 @@ close $report
 # Setup and hold
 # ----------------------------------------------------------------------------
 
-# The hold buffers HB1xp67 to HB4xp67 give about twice the delay of a BUFx2
-# for their area. The platform bars every xp cell to ease pin access, and
-# these few are freed for hold repair alone, to keep hold buffers under 8% of
-# the cell area.
+# The delay cells HB1xp67 to HB4xp67 give several times the delay of a BUFx2
+# of the same area. The platform bars every xp cell to ease pin access, and
+# these four are freed for this repair alone, which keeps hold buffers well
+# under 8% of the cell area.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper
 detailed_placement
