@@ -54,6 +54,13 @@ check-floorplan: $(TILE_PLACED_DEF)
 	    $(FLOORPLAN_CHECK) > $(BUILD)/flow_tile/check_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(PASS|MISS|ERROR)|check_floorplan" $(BUILD)/flow_tile/check_floorplan.log; exit $$status
 
+# The final database is held to the utilization target itself.
+.PHONY: check-floorplan-final
+check-floorplan-final: $(TILE_DEF)
+	FLOORPLAN_DEF=$(TILE_DEF) FLOORPLAN_CONFIG=flow/tile/config.mk FLOORPLAN_STAGE=final \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/flow_tile/check_floorplan_final.log 2>&1; \
+	status=$$?; grep -E "^(PASS|MISS|ERROR)|check_floorplan" $(BUILD)/flow_tile/check_floorplan_final.log; exit $$status
+
 # Each bad case must fail and name every miss that its .expect file lists.
 # Cases: DEF, settings, expected misses.
 FLOORPLAN_BAD = misplaced:flow/tile/config.mk \
