@@ -130,7 +130,10 @@ The column is timed flat in OpenSTA, with the column netlist and
 parasitics and the tile netlist and parasitics read under each of the
 eight tile instances. Each of the four runs, SS and FF in func and capture,
 reads the column constraints of its mode and propagates the clocks. A run
-misses when its worst setup or hold slack is negative.
+misses when its worst setup or hold slack between registers is negative.
+The port budgets count from the mean clock arrival of the registers, which
+a flat run takes over the tiles' registers too, so the slack at the ports
+is reported but judged by each level's sign-off.
 
 The clock arrival at a register is the mean of its early and late arrival.
 A tile's arrival is the mean over its flip-flops, and the inter-tile skew is

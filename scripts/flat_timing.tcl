@@ -76,10 +76,30 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 # Run
 # ----------------------------------------------------------------------------
 
+# Worst slack between registers, or at the ports. Each search frees the
+# paths of the one before, so every slack is read at once.
+proc worst {delay scope} {
+    if {$scope eq "registers"} {
+        set searches [list [list -from [all_registers] -to [all_registers]]]
+    } else {
+        set searches [list [list -from [all_inputs]] [list -to [all_outputs]]]
+    }
+    set slacks {}
+    foreach search $searches {
+        foreach end [find_timing_paths -path_delay $delay {*}$search -group_path_count 1 -sort_by_slack] {
+            lappend slacks [get_property $end slack]
+        }
+    }
+    if {![llength $slacks]} { return "" }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
 if {[catch {
     set tiles [read_design]
-    set setup [worst_slack -max]
-    set hold  [worst_slack -min]
+    set setup [worst max registers]
+    set hold  [worst min registers]
+    set port_setup [worst max ports]
+    set port_hold  [worst min ports]
     set arrivals [tile_arrivals $tiles]
 } message]} {
     puts "ERROR $message"
@@ -98,7 +118,7 @@ foreach {kind slack} [list setup $setup hold $hold] {
         puts "flat_timing: FAIL, the check could not run"
         exit 1
     }
-    set text "$corner $mode worst $kind slack [ps $slack] ps"
+    set text "$corner $mode worst $kind slack between registers [ps $slack] ps"
     puts $report "${kind}_slack_ps $slack"
     if {$slack < 0} {
         puts "MISS  $text"
@@ -106,6 +126,13 @@ foreach {kind slack} [list setup $setup hold $hold] {
     } else {
         puts "PASS  $text"
     }
+}
+
+# The port budgets count from the mean clock arrival, which the flat run
+# takes over the tiles' registers as well, so port paths are shown but
+# judged by each level's sign-off.
+foreach {kind slack} [list setup $port_setup hold $port_hold] {
+    if {$slack ne ""} { puts "INFO  $corner $mode worst $kind slack at the ports [ps $slack] ps" }
 }
 
 # Skew between tiles
@@ -144,9 +171,11 @@ if {$skew > $skew_limit_ps} {
     puts "PASS  $text, at most $skew_limit_ps ps"
 }
 
-# The worst path of each kind, for the record
-report_checks -path_delay max -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
-report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
+# The worst path of each kind between registers, for the record
+foreach delay {max min} {
+    report_checks -path_delay $delay -from [all_registers] -to [all_registers] \
+        -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
+}
 
 if {$misses} {
     puts "flat_timing: FAIL, $misses misses"
