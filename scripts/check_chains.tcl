@@ -301,6 +301,13 @@ proc check_column {} {
             set number [tile_number $inst]
             lappend hops "$direction $number $segment_chain"
             set inside [dict get $tile $direction,$segment_chain]
+            set key "[plain [$inst getName]]/$pin"
+            if {![dict exists $definitions $key]} {
+                miss definition "no definition of the tile segment $key"
+            } elseif {[dict get $definitions $key count] != [dict get $inside flops]
+                      || [dict get $definitions $key inversions] != [dict get $inside inversions]} {
+                miss definition "the definition of $key differs from the tile's trace"
+            }
             incr flops [dict get $inside flops]
             set inversions [expr {$inversions + [dict get $inside inversions]}]
             if {$direction eq "up" && [dict get $inside last] ne "latch"} { lappend latch_missing $number }
