@@ -235,16 +235,15 @@ SIGNOFF_COLUMN ?= $(call first_file,$(BUILD)/signoff/column-func $(BUILD)/signof
 first_file      = $(firstword $(wildcard $(1)) $(lastword $(1)))
 TILE_VIEWS_OUT   := $(BUILD)/flow_tile/views
 COLUMN_VIEWS_OUT := $(BUILD)/flow_column/views
-SPEF_CORNER_slow := SS
-SPEF_CORNER_fast := FF
 
 FLAT_TILE_NETLIST   ?= $(call first_file,$(TILE_VIEWS_OUT)/icu_tile.v $(SIGNOFF_TILE)/layout/final.v)
 FLAT_COLUMN_NETLIST ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column.v $(SIGNOFF_COLUMN)/layout/final.v)
-flat_spef = $(call first_file,$(1)_$(3).spef $(2)/parasitics/$(SPEF_CORNER_$(3))*.spef)
-FLAT_TILE_SPEF_slow   ?= $(call flat_spef,$(TILE_VIEWS_OUT)/icu_tile,$(SIGNOFF_TILE),slow)
-FLAT_TILE_SPEF_fast   ?= $(call flat_spef,$(TILE_VIEWS_OUT)/icu_tile,$(SIGNOFF_TILE),fast)
-FLAT_COLUMN_SPEF_slow ?= $(call flat_spef,$(COLUMN_VIEWS_OUT)/icu_column,$(SIGNOFF_COLUMN),slow)
-FLAT_COLUMN_SPEF_fast ?= $(call flat_spef,$(COLUMN_VIEWS_OUT)/icu_column,$(SIGNOFF_COLUMN),fast)
+# The column's views hold one set of parasitics, from the slow corner.
+FLAT_TILE_SPEF_slow   ?= $(call first_file,$(TILE_VIEWS_OUT)/icu_tile_slow.spef $(SIGNOFF_TILE)/parasitics/SS*.spef)
+FLAT_TILE_SPEF_fast   ?= $(call first_file,$(TILE_VIEWS_OUT)/icu_tile_fast.spef $(SIGNOFF_TILE)/parasitics/FF*.spef)
+FLAT_COLUMN_SPEF_slow ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column_slow.spef $(COLUMN_VIEWS_OUT)/icu_column.spef \
+                                           $(SIGNOFF_COLUMN)/parasitics/SS*.spef)
+FLAT_COLUMN_SPEF_fast ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column_fast.spef $(SIGNOFF_COLUMN)/parasitics/FF*.spef)
 
 FLAT_CORNERS := slow fast
 FLAT_MODES   := func capture
