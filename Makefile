@@ -39,7 +39,7 @@ tile-signoff: tile-views
 	signoff run signoff/tile.toml
 
 tile-signoff-shift: tile-views
-	signoff run signoff/tile.toml -D variant=shift -D workload=shift
+	signoff run signoff/tile.toml -D variant=shift
 
 # ============================================================================
 # Floorplan check
@@ -100,6 +100,28 @@ ci-flow:
 
 .PHONY: tile-equiv
 tile-equiv: tile-equiv-run
+
+# Function checks of both levels, mutants included
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: column-function
+column-function:
+	signoff run signoff/column.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/column-function
+
+.PHONY: tile-function
+tile-function:
+	signoff run signoff/tile.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/tile-function
+
+# The test command of the README. The function checks run beside the flow.
+.PHONY: ci ci-layout
+ci:
+	mkdir -p $(BUILD)/ci
+	$(MAKE) -j 3 column-function tile-function ci-layout
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) column-early
+	$(MAKE) xcheck xcheck-selftest
 
 # The column's netlist and its flow come from the column's own include.
 .PHONY: column-early

@@ -2,17 +2,14 @@
 # tile.toml : sign-off configuration of the superlane tile
 # ============================================================================
 
-include = "signoff/tile.limits.toml"
+# The variant picks the power run, and so the IR drop: func by default, and
+# the chain shift with -D variant=shift.
+include = ["signoff/tile.limits.toml", "signoff/tile_$variant.toml"]
 design  = "designs/tile.json"
-
-# The shift variant takes its power, and so its IR drop, from the bench's
-# shift run in mode shift:
-#   signoff run signoff/tile.toml -D variant=shift -D workload=shift
-name = "tile-$variant"
+name    = "tile-$variant"
 
 [vars]
-variant  = "func"
-workload = "workload"
+variant = "func"
 
 [files]
 synth = "build/flow_tile/synth/icu_tile.v"
@@ -111,14 +108,6 @@ output_ns = [-0.01, 0.46]
 name      = ["ctrl_east*", "ctrl_west*"]
 modes     = ["shift", "capture"]
 output_ns = [-0.01, 2.06]
-
-# ============================================================================
-# Power
-# ============================================================================
-
-[power]
-mode     = "$variant"
-workload = "test=$workload"
 
 # ============================================================================
 # Scan

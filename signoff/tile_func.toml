@@ -1,0 +1,9 @@
+# ============================================================================
+# tile_func.toml : functional power of the tile
+# ============================================================================
+
+# Peak functional load is the bench's sustained run, with every channel
+# issuing in every cycle.
+[power]
+mode     = "func"
+workload = "test=workload"
