@@ -76,31 +76,20 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 # Run
 # ----------------------------------------------------------------------------
 
-# Worst slack between registers, or at the ports. Each search frees the
-# paths of the one before, so every slack is read at once.
-proc worst {delay scope} {
-    if {$scope eq "registers"} {
-        set searches [list [list -from [all_registers] -to [all_registers]]]
-    } else {
-        set searches [list [list -from [all_inputs]] [list -to [all_outputs]]]
-    }
-    set slacks {}
-    foreach search $searches {
-        foreach end [find_timing_paths -path_delay $delay {*}$search -group_path_count 1 -sort_by_slack] {
-            lappend slacks [get_property $end slack]
-        }
-    }
-    if {![llength $slacks]} { return "" }
-    return [tcl::mathfunc::min {*}$slacks]
+# Worst slack of all paths, then of the paths between registers alone,
+# once the ports are cut off in this session. A search from every register
+# is far slower than this.
+proc worst_slacks {} {
+    set all [list [worst_slack -max] [worst_slack -min]]
+    set_false_path -from [all_inputs]
+    set_false_path -to [all_outputs]
+    return [list {*}$all [worst_slack -max] [worst_slack -min]]
 }
 
 if {[catch {
     set tiles [read_design]
-    set setup [worst max registers]
-    set hold  [worst min registers]
-    set port_setup [worst max ports]
-    set port_hold  [worst min ports]
     set arrivals [tile_arrivals $tiles]
+    lassign [worst_slacks] all_setup all_hold setup hold
 } message]} {
     puts "ERROR $message"
     puts "flat_timing: FAIL, the check could not run"
@@ -129,10 +118,10 @@ foreach {kind slack} [list setup $setup hold $hold] {
 }
 
 # The port budgets count from the mean clock arrival, which the flat run
-# takes over the tiles' registers as well, so port paths are shown but
-# judged by each level's sign-off.
-foreach {kind slack} [list setup $port_setup hold $port_hold] {
-    if {$slack ne ""} { puts "INFO  $corner $mode worst $kind slack at the ports [ps $slack] ps" }
+# takes over the tiles' registers as well, so paths from and to the ports
+# are shown but judged by each level's sign-off.
+foreach {kind slack} [list setup $all_setup hold $all_hold] {
+    if {[string is double -strict $slack]} { puts "INFO  $corner $mode worst $kind slack with the ports [ps $slack] ps" }
 }
 
 # Skew between tiles
@@ -173,8 +162,7 @@ if {$skew > $skew_limit_ps} {
 
 # The worst path of each kind between registers, for the record
 foreach delay {max min} {
-    report_checks -path_delay $delay -from [all_registers] -to [all_registers] \
-        -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
+    report_checks -path_delay $delay -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 }
 
 if {$misses} {
