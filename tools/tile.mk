@@ -108,6 +108,14 @@ TILE_ROUTE      := $(TILE_RESULTS)/5_route
 TILE_ROUTE_ECO  := $(TILE_ECO)/5_route
 TILE_FINAL      := $(TILE_ECO)/6_final
 
+# Each stage writes its SDC beside its database
+$(TILE_SYNTH_DB).sdc: $(TILE_SYNTH_DB).odb ;
+$(TILE_FLOORPLAN).sdc: $(TILE_FLOORPLAN).odb ;
+$(TILE_PLACE).sdc: $(TILE_PLACE).odb ;
+$(TILE_CTS).sdc: $(TILE_CTS).odb ;
+$(TILE_GRT).sdc: $(TILE_GRT).odb ;
+$(TILE_ROUTE).sdc: $(TILE_ROUTE).odb ;
+
 $(eval $(call tile_stage,$(TILE_SYNTH_DB),$(TILE_NETLIST) constraints/tile.sdc,config.mk Libraries,\
 	mkdir -p $(TILE_RESULTS) && \
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v && \
