@@ -147,7 +147,7 @@ paths are written to ``build/checks/flat``.
 The maps are drawn from the voltage files of each sign-off run, one picture
 for each supply net, level and mode, as
 ``doc/images/ir_LEVEL_MODE_NET.png``. Each picture shows the worst drop of
-the instance pins in bins of 0.5 um at the tile and 2 um at the column, on
+the instance pins in bins of two rows (0.54 um) at the tile and eight rows (2.16 um) at the column, on
 a scale from no drop (blue) to the level's limit (red), with the worst drop
 marked on the scale bar. The drop of a power net is taken from the
 supply that the sign-off report implies, and that of a ground net from 0 V.

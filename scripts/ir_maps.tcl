@@ -12,7 +12,7 @@ if {[llength $argv] != 4} {
 }
 lassign $argv run level mode pictures
 
-set bin_um    [expr {$level eq "tile" ? 0.5 : 2.0}]
+set bin_um    [expr {$level eq "tile" ? 0.54 : 2.16}]
 set longest_px 720
 
 # ----------------------------------------------------------------------------
@@ -184,11 +184,12 @@ proc draw {path points limit_mv worst_mv} {
     set ys [lmap point $points { lindex $point 1 }]
     set x0 [tcl::mathfunc::min {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
-    set columns [expr {int(([tcl::mathfunc::max {*}$xs] - $x0) / $bin_um) + 1}]
-    set rows    [expr {int(([tcl::mathfunc::max {*}$ys] - $y0) / $bin_um) + 1}]
+    # Pins sit on the row grid, so each bin is centred on a grid line.
+    set columns [expr {int(([tcl::mathfunc::max {*}$xs] - $x0) / $bin_um + 0.5) + 1}]
+    set rows    [expr {int(([tcl::mathfunc::max {*}$ys] - $y0) / $bin_um + 0.5) + 1}]
     foreach point $points {
         lassign $point x y drop
-        set key [expr {int(($x - $x0) / $bin_um)}],[expr {$rows - 1 - int(($y - $y0) / $bin_um)}]
+        set key [expr {int(($x - $x0) / $bin_um + 0.5)}],[expr {$rows - 1 - int(($y - $y0) / $bin_um + 0.5)}]
         if {![info exists bins($key)] || $drop > $bins($key)} { set bins($key) $drop }
     }
 
