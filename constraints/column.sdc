@@ -24,7 +24,10 @@ if {$functional} {
     #                                            rise   fall
     create_clock -name tclk0 -period 5000 -waveform {   0 2500} [get_ports test_clk0]
 }
-if {$mode eq "shift"} {
+# In capture the pair muxes select the spine, so tclk1 to tclk3 reach no
+# register there. They are defined in both test modes all the same, since
+# the tester runs all four.
+if {!$functional} {
     create_clock -name tclk1 -period 5000 -waveform {1250 3750} [get_ports test_clk1]
     create_clock -name tclk2 -period 5000 -waveform {2500 5000} [get_ports test_clk2]
     create_clock -name tclk3 -period 5000 -waveform {3750 6250} [get_ports test_clk3]
@@ -52,9 +55,11 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# The tester stops the clocks that a mode does not use, low.
-set stopped [dict create func {test_clk0 test_clk1 test_clk2 test_clk3} shift {clk pclk} \
-                         capture {clk pclk test_clk1 test_clk2 test_clk3}]
+# The tester stops the clocks that a mode does not use, low. The flow times
+# the functional clocks alone.
+set stopped [dict create func {test_clk0 test_clk1 test_clk2 test_clk3} \
+                         flow {test_clk0 test_clk1 test_clk2 test_clk3} \
+                         shift {clk pclk} capture {clk pclk}]
 if {[dict exists $stopped $mode]} {
     set_case_analysis 0 [get_ports [dict get $stopped $mode]]
 }
@@ -70,11 +75,20 @@ if {[dict exists $feedthroughs $mode]} {
     set_case_analysis $scan_en_value   [get_pins {gen_tile[*].u_tile/scan_en_out}]
 }
 
-# The flow leaves both controls free, and their copies pass through every
-# tile within a cycle. They only change while all clocks are stopped, so no
-# path from them is timed there.
+# The flow leaves both controls free, so that the scan paths get the same
+# hold repair as the functional ones. Both change only while every clock is
+# stopped, and the tester waits a full test period before the next edge, so
+# one test period bounds their way through the enable tree and the tiles.
 if {$mode eq "flow"} {
-    set_false_path -from [get_ports {test_mode scan_en}]
+    set_max_delay 5000 -from [get_ports {test_mode scan_en}]
+
+    # A free select would carry its input delay into the clock network as a
+    # clock arrival. The selects are static while clocks run, and every
+    # sign-off mode holds them by case analysis, so no arc from a clock
+    # mux's select is timed here.
+    set clock_muxes [get_cells {u_root_mux.u_mux u_apb_mux.u_mux gen_pair[*].u_pair_mux.u_mux}]
+    set_disable_timing -from A2 -to Y $clock_muxes
+    set_disable_timing -from B2 -to Y $clock_muxes
 }
 
 # ============================================================================
