@@ -1,6 +1,6 @@
-=====================================
+======================================
 Tile Run 04: Sign-off in Both Variants
-=====================================
+======================================
 
 1. Runs
 =======
