@@ -246,7 +246,7 @@ TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/,icu_tile.gds icu_tile.lef icu_
                      $(foreach corner,$(TILE_VIEW_CORNERS),icu_tile_$(corner).lib icu_tile_$(corner).spef) \
                      $(foreach mode,$(TILE_VIEW_MODES),icu_tile_$(mode).sdc))
 
-$(TILE_VIEWS_DIR)/README: $(TILE_VIEW_FILES)
+$(TILE_VIEWS_DIR)/README: tile-always $(TILE_VIEW_FILES)
 	{ echo "Hand-off views of the superlane tile (icu_tile), from the final database."; \
 	  echo ""; \
 	  echo "icu_tile.gds              layout, cells merged"; \
@@ -262,7 +262,8 @@ $(TILE_VIEWS_DIR)/README: $(TILE_VIEW_FILES)
 	    printf "%-25s %s\n" icu_tile_$$mode.sdc "constraints of mode $$mode"; \
 	  done; \
 	  echo ""; \
-	  echo "Mean clock insertion delay of the registers from the clk port, with routed parasitics (ps):"; \
+	  echo "Mean clock insertion delay of the registers from the clk pin, with routed parasitics and an"; \
+	  echo "ideal edge at the pin (ps):"; \
 	  for corner in $(TILE_VIEW_CORNERS); do \
 	    printf "%-25s %s\n" $$corner "$$(cat $(TILE_VIEWS_DIR)/icu_tile_$$corner.insertion)"; \
 	  done; } > $@
