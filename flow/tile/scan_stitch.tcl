@@ -80,8 +80,7 @@ for {set stripe 0} {$stripe < $segments} {incr stripe} {
 
 # Rows are taken from south to north for an up segment and from north to
 # south for a down segment, each row in turn east and west.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc shift_order {members row_height upward} {
     set keyed {}
@@ -98,7 +97,7 @@ proc shift_order {members row_height upward} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-# A port buffer next to the pin, so that every switching port has one
+# Centre of a port's pin, where its buffer and the lockup latch are placed
 proc pin_point {port} {
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -128,7 +127,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set in_port  "scan_${direction}_in\[$chain\]"
         set out_port "scan_${direction}_out\[$chain\]"
 
-        # Scan input through its port buffer to the first flop
+        # Scan input through its port buffer to the first flop, because
+        # sign-off wants a buffer at every port that switches
         set input [add_cell $buffer_master "scan_${direction}_input_$chain" {*}[pin_point $in_port]]
         [$input findITerm A] connect [[$block findBTerm $in_port] getNet]
         set head [odb::dbNet_create $block "scan_${direction}_head_$chain"]
