@@ -58,11 +58,6 @@ package icu_model_pkg;
     return (channel % HALF) % 4;
   endfunction
 
-  function automatic bit legal_for(int channel, bit [7:0] opcode);
-    bit [3:0] entry = decode_entry(slice_kind(channel), opcode);
-    return entry[3];
-  endfunction
-
   // Bit offset of a channel's control within ctrl_west or ctrl_east
   function automatic int control_offset(int tile, int channel);
     return tile * HALF * CTRL_BITS + (channel % HALF) * CTRL_BITS;
@@ -74,7 +69,9 @@ package icu_model_pkg;
 
   class icu_core;
 
-    // Reset synchronizer and post-reset age
+    // Reset synchronizer and post-reset age. Assertion passes the same two
+    // stages as release, so the base is first reset at the second edge after
+    // rst_n is sampled low, and tile k k+1 edges after that.
     bit                   sync_first;
     bit                   sync_second;
     bit [2:0]             age;
@@ -557,15 +554,15 @@ package icu_model_pkg;
   // candidate state, and a candidate is dropped when the ports disagree with
   // it. Candidates that reach the same state are merged. The free choices are:
   //
-  //   * the core edge at which an APB transfer to a core register is served
-  //     (Transfers, Register fields: any edge between the start and the end of
-  //     the transfer), so a read may return the snapshot of any edge in that
-  //     window and a write acts at one such edge;
+  //   * the core edge at which an APB transfer to a core register is served,
+  //     any edge between the start and the end of the transfer, so a read may
+  //     return the snapshot of any edge in that window and a write acts at
+  //     one such edge;
   //   * whether a transfer that is open when a core reset arrives acted before
-  //     the reset, and whether it ends with pslverr (Core reset alone);
+  //     the reset, and whether it ends with pslverr;
   //   * whether a transfer that starts within four pclk cycles after the core
-  //     leaves reset is served or ends with pslverr (Core reset alone);
-  //   * whether a request cut by an APB reset acted, once (APB reset alone);
+  //     leaves reset is served or ends with pslverr;
+  //   * whether a request cut by an APB reset acted, once;
   //   * the number of wait states of a core transfer, up to the bound;
   //   * prdata of a read that ends with pslverr.
 
@@ -821,6 +818,9 @@ package icu_model_pkg;
       transfer_address    = address;
       transfer_data       = data;
       transfer_access     = access;
+      // The APB side is taken to see a core reset within four pclk cycles, the
+      // bound that is given for leaving it; a transfer that starts later in
+      // the reset must end at once with pslverr.
       transfer_deep_reset = candidates[0].in_reset() && start - core_reset_since >= 4 * pclk_period;
       if (!transfer_active)
         return;
