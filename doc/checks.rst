@@ -61,8 +61,11 @@ Hold buffers are the cells that hold repair inserted, which it names
 that made the DEF, which report how many buffers each repair inserted. A
 later repair can remove some of them but add none under that name, so the
 check cannot run when more cells carry the name than the logs report, or
-when the logs report hold buffers and no cell carries the name. Hold
-buffers inserted by hand in an ECO must follow the same naming.
+when the logs report hold buffers and no cell carries the name. It also
+cannot run when a log is newer than the DEF, since a stage that was run
+again no longer describes it. Only the base flow and the ECO variant are
+read, not trial variants. Hold buffers inserted by hand in an ECO must
+follow the same naming.
 
 3. Keep-out, Channels and Strips
 ================================

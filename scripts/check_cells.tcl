@@ -36,6 +36,10 @@ proc read_inputs {} {
 proc logged_hold_buffers {} {
     set files [glob -nocomplain {*}$::env(CELLS_LOGS)]
     if {![llength $files]} { error "no flow log matches $::env(CELLS_LOGS)" }
+    # A stage rerun after the DEF was written no longer describes it.
+    set newer [lmap path $files { expr {[file mtime $path] > [file mtime $::env(CELLS_DEF)] ? [file tail $path] : [continue]} }]
+    if {[llength $newer]} { error "the flow's logs [join $newer {, }] are newer than $::env(CELLS_DEF)" }
+
     set total 0
     set stages {}
     foreach path [lsort $files] {
