@@ -55,8 +55,10 @@ CELLS_LEFS_tile   = $(KIT_LEFS)
 CELLS_LEFS_column = $(KIT_LEFS) $(TILE_CHECK_LEF)
 
 # The logs must be those of the stages that made the DEF: placement alone
-# for a placed DEF, every stage and flow variant for a final one.
-cells_logs = $(if $(filter final,$(call stage_of,$(2))),$(1)/*/[0-9]_*.log,$(1)/base/[123]_*.log)
+# for a placed DEF, every stage of the base flow and of the ECO variant for
+# a final one.
+CELLS_VARIANTS ?= base eco
+cells_logs = $(if $(filter final,$(call stage_of,$(2))),$(foreach variant,$(CELLS_VARIANTS),$(1)/$(variant)/[0-9]_*.log),$(1)/base/[123]_*.log)
 CELLS_LOGS_tile   = $(call cells_logs,$(TILE_WORK)/logs/asap7/icu_tile,$(TILE_CHECK_DEF))
 CELLS_LOGS_column = $(call cells_logs,$(COLUMN_WORK)/logs/asap7/icu_column,$(COLUMN_CHECK_DEF))
 
@@ -73,14 +75,17 @@ check-cells:
 	grep -E "^(PASS|MISS|ERROR|INFO)|check_cells" $(CHECKS_BUILD)/cells_$(LEVEL).log; exit $$status
 
 # The logs of the bad cases are written here, so that the repair's message
-# stays in this folder.
-$(CHECKS_BUILD)/cases/hold_none.log:
+# stays in this folder. They take the DEF's date, since a log newer than
+# its DEF stops the check.
+$(CHECKS_BUILD)/cases/hold_none.log: $(CHECK_CASES)/cells_share.def
 	@mkdir -p $(dir $@)
 	@echo "no repair ran" > $@
+	@touch -r $< $@
 
-$(CHECKS_BUILD)/cases/hold_three.log:
+$(CHECKS_BUILD)/cases/hold_three.log: $(CHECK_CASES)/cells_share.def
 	@mkdir -p $(dir $@)
 	@echo "[INFO RSZ-0032] Inserted 3 hold buffers." > $@
+	@touch -r $< $@
 
 .PHONY: check-cells-test
 check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold_three.log
