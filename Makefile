@@ -122,6 +122,7 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) column-early
 	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) checks-test
 
 # The column's netlist and its flow come from the column's own include.
 .PHONY: column-early
