@@ -8,5 +8,8 @@ reading order.
 
 * `Specification <specification.rst>`_
 * `Interface Specification <interface.rst>`_
+* `Budgets and Sizes <budgets.rst>`_
+* `Floorplan and Grid <floorplan_column.rst>`_
+* `Project Checks <checks.rst>`_
 * `Integration Notes <integration.rst>`_
 * `Design Review <design_review.rst>`_
