@@ -334,23 +334,7 @@ package icu_model_pkg;
       bit [CHANNELS-1:0]  error_event;
       bit [CHANNELS-1:0]  popped;
 
-      // Tiles, top down so that each reads the old word below it
-      for (int k = tiles - 1; k >= 0; k--) begin
-        bit held = tile_reset[k];
-        tile_reset[k] = (k == 0) ? sync_second : tile_reset[k - 1];
-        for (int c = 0; c < channels; c++) begin
-          if (held) begin
-            write_control(k, c, '0);
-            tile_loaded[k][c] = 0;
-            for (int i = 0; i < 3; i++)
-              tile_base[k][c][i] = '0;
-            tile_word[k][c] = '0;
-          end else begin
-            decode(k, c);
-            tile_word[k][c] = (k == 0) ? issue[c] : tile_word[k - 1][c];
-          end
-        end
-      end
+      step_tiles(sync_second, issue);
 
       // Requests around a core reset
       if (reset && window && request_active) begin
@@ -490,6 +474,30 @@ package icu_model_pkg;
 
       sync_second = sync_first;
       sync_first  = !rst_n;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tiles, top down so that each reads the old word below it
+    // ------------------------------------------------------------------------
+    // Tile 0 takes reset_in and words_in, which are the base's synchronized
+    // reset and issue registers in the column.
+    function void step_tiles(bit reset_in, slot_t words_in [CHANNELS]);
+      for (int k = tiles - 1; k >= 0; k--) begin
+        bit held = tile_reset[k];
+        tile_reset[k] = (k == 0) ? reset_in : tile_reset[k - 1];
+        for (int c = 0; c < channels; c++) begin
+          if (held) begin
+            write_control(k, c, '0);
+            tile_loaded[k][c] = 0;
+            for (int i = 0; i < 3; i++)
+              tile_base[k][c][i] = '0;
+            tile_word[k][c] = '0;
+          end else begin
+            decode(k, c);
+            tile_word[k][c] = (k == 0) ? words_in[c] : tile_word[k - 1][c];
+          end
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
