@@ -56,6 +56,35 @@ bench: $(BENCH_PROGRAM)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Tile testbench, which drives one tile directly
+# ----------------------------------------------------------------------------
+
+TILE_BENCH_RTL   := rtl/icu_pkg.sv rtl/icu_slice.sv rtl/icu_tile.sv
+TILE_BENCH_FILES := model/icu_model.sv tb/icu_tile_tb.sv
+TILE_BENCH_SEEDS := 1 2
+TILE_PROGRAM     := $(BENCH_BUILD)/tile_obj/bench
+
+$(TILE_PROGRAM): $(TILE_BENCH_RTL) $(TILE_BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	verilator --cc --exe --main --timing --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module icu_tile_tb --Mdir $(BENCH_BUILD)/tile_obj -o bench \
+	  $(TILE_BENCH_RTL) $(TILE_BENCH_FILES) > $(BENCH_BUILD)/tile_build.log 2>&1
+	$(MAKE) -s -C $(BENCH_BUILD)/tile_obj -f Vicu_tile_tb.mk -j $(BENCH_THREADS) \
+	  OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_BUILD)/tile_build.log 2>&1
+
+.PHONY: bench-tile
+bench-tile: $(TILE_PROGRAM)
+	@status=0; \
+	for seed in $(TILE_BENCH_SEEDS); do \
+	  $(TILE_PROGRAM) +seed=$$seed +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/tile.seed$$seed.log 2>&1; \
+	  verdict=$$(grep -h "^BENCH" $(BENCH_BUILD)/tile.seed$$seed.log | tail -1); \
+	  printf 'tile seed %-3s %s\n' $$seed "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Testbench in the four-state simulator
 # ----------------------------------------------------------------------------
 
@@ -65,8 +94,12 @@ $(BENCH_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_RTL) $(addprefix -v ,$(KIT_MODELS)) $(BENCH_FILES) > $@
 
+$(BENCH_BUILD)/tile_bench.f: $(TILE_BENCH_RTL) $(TILE_BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' --timescale 1ns/1ps $(TILE_BENCH_RTL) $(TILE_BENCH_FILES) > $@
+
 .PHONY: bench-poppy
-bench-poppy: $(BENCH_BUILD)/bench.f
+bench-poppy: $(BENCH_BUILD)/bench.f $(BENCH_BUILD)/tile_bench.f
 	@status=0; \
 	for run in $(POPPY_RUNS); do \
 	  args="+test=$$run"; \
@@ -75,6 +108,13 @@ bench-poppy: $(BENCH_BUILD)/bench.f
 	    > $(BENCH_BUILD)/poppy.$$run.log 2>&1 || status=1; \
 	  verdict=$$(grep -h "^BENCH" $(BENCH_BUILD)/poppy.$$run.log | tail -1); \
 	  printf '%-12s %s\n' $$run "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	for seed in $(TILE_BENCH_SEEDS); do \
+	  poppy sim -f $(BENCH_BUILD)/tile_bench.f --top icu_tile_tb --seed $$seed +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BUILD)/poppy.tile.seed$$seed.log 2>&1 || status=1; \
+	  verdict=$$(grep -h "^BENCH" $(BENCH_BUILD)/poppy.tile.seed$$seed.log | tail -1); \
+	  printf 'tile seed %-3s %s\n' $$seed "$${verdict:-no verdict}"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
