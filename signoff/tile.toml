@@ -125,3 +125,14 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what   = "latch"
 names  = ["scan_up_lockup_*"]
 reason = "each up segment ends in a lockup latch, open while clk is low, because the tile above may shift 1.25 ns later"
+
+# ============================================================================
+# Tile testbench
+# ============================================================================
+
+# Drives one tile directly, with one-cycle reset pulses and words in invalid
+# slots, which the column's bench cannot reach; counts for mutants and coverage.
+[[extra_bench]]
+top      = "icu_tile_tb"
+files    = ["model/icu_model.sv", "tb/icu_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
