@@ -128,3 +128,16 @@ ci-layout:
 .PHONY: column-early
 column-early: $(COLUMN_NETLIST)
 	signoff run signoff/column.toml --early $(COLUMN_NETLIST)
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Tile first: the column's level check needs the tile's passing run.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) tile-signoff-shift
+	$(MAKE) column-signoff
+	$(MAKE) column-signoff-shift
+	$(MAKE) checks
