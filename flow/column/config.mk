@@ -13,14 +13,15 @@ COMMON_FLOW              := $(abspath $(COLUMN_FLOW)/../common)
 # Libraries and corners
 # ============================================================================
 
-# TILE_VIEWS holds the tile's abstract and one timing view per corner.
+# TILE_LEF, TILE_LIB_SLOW and TILE_LIB_FAST are the tile's abstract and its
+# timing views, TILE_GDS its layout once it is routed.
 export ASAP7_USE_VT       = RVT LVT SLVT
 export CORNER             = WC
 export CORNERS            = slow fast
-export ADDITIONAL_LEFS    = $(TILE_VIEWS)/icu_tile.lef
-export ADDITIONAL_LIBS    = $(TILE_VIEWS)/icu_tile_slow.lib
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/icu_tile_slow.lib
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/icu_tile_fast.lib
+export ADDITIONAL_LEFS    = $(TILE_LEF)
+export ADDITIONAL_LIBS    = $(TILE_LIB_SLOW)
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 
 # ============================================================================
 # Floorplan
@@ -58,6 +59,21 @@ export TNS_END_PERCENT    = 100
 
 export PRE_FLOORPLAN_TCL                  = $(COMMON_FLOW)/dont_use.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL       = $(abspath $(COLUMN_FLOW)/channels.tcl)
-export POST_GLOBAL_PLACE_TCL              = $(abspath $(COLUMN_FLOW)/strips.tcl)
+export POST_GLOBAL_PLACE_TCL              = $(abspath $(COLUMN_FLOW)/global_place.tcl)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(COMMON_FLOW)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(abspath $(COLUMN_FLOW)/place_report.tcl)
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The base's flops are stitched after the first global placement, into one
+# segment before tile 0's up chain and one after its down chain, per chain.
+export SCAN_CHAINS        = 8
+export SCAN_FLOP_PATTERN  = SDFH*
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+include $(COLUMN_FLOW)/route.mk

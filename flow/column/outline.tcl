@@ -7,14 +7,16 @@
 # tile's pins sit on the column's tracks and its rows match the column's
 # orientation. Across, a strip of 96 sites does that. Up the stack, 32 rows
 # (8.64 um) is the least height that is a whole number of rows and of M4 and
-# M6 pitches, so tile origins are 32 rows apart, or 8 where no channel of 8 to
-# 10 um fits, leaving M6 side pins off the column's tracks.
+# M6 pitches, so tile origins are 32 rows apart, or 8 where no channel of 6 to
+# 10 um fits, leaving M6 side pins off the column's tracks. Off their tracks
+# the router could not reach those pins, so the channel may shrink to 22 rows
+# (5.94 um) to keep the longer step.
 namespace eval column {
     variable site_width     0.054
     variable row_height     0.27
     variable tile_count     8
     variable base_area      6300.0
-    variable channel_least  30
+    variable channel_least  22
     variable channel_most   37
     variable stack_rows     {32 8}
     variable top_rows       10

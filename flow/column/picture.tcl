@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of the placed column
+# picture.tcl : layout picture of the column
 # ============================================================================
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -10,8 +10,9 @@ foreach flavour {R L SL} {
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 
-# Cells and tiles, with the nets and the supply grid hidden
-save_image -resolution 0.1 \
+# Cells and tiles, with the nets and the supply grid hidden, at the given
+# microns a pixel
+save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

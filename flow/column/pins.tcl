@@ -14,14 +14,15 @@ set edge_margin [expr {round(0.54 * $unit)}]
 # Pin sites
 # ----------------------------------------------------------------------------
 
-# Tracks of one layer between lo and hi that keep a pitch clear of every
+# Tracks of one layer between lo and hi that keep two pitches clear of every
 # supply shape on that layer near the edge (from near to far along the
-# track), as {track layer} pairs.
+# track), as {track layer} pairs. The straps are wide metal, which asks 72 nm
+# of a pin beside it, and one pitch left M5 pins 36 nm from them.
 proc free_tracks {layer_name lo hi near far} {
     set block   [ord::get_db_block]
     set layer   [[ord::get_db_tech] findLayer $layer_name]
     set grid    [$block findTrackGrid $layer]
-    set pitch   [$layer getPitch]
+    set margin  [expr {2 * [$layer getPitch]}]
     set upright [expr {[$layer getDirection] eq "VERTICAL"}]
     set tracks  [expr {$upright ? [$grid getGridX] : [$grid getGridY]}]
 
@@ -32,10 +33,10 @@ proc free_tracks {layer_name lo hi near far} {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
                 if {$upright} {
                     if {[$box yMax] < $near || [$box yMin] > $far} continue
-                    lappend taken [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+                    lappend taken [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
                 } else {
                     if {[$box xMax] < $near || [$box xMin] > $far} continue
-                    lappend taken [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+                    lappend taken [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
                 }
             }
         }

@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.tcl : last repairs of every mode on the routed column
+# ============================================================================
+
+# The routed database is timed in the three sign-off modes at once, each at
+# the slow and the fast corner, on extracted wires.
+set ::clock_tree_built 1
+set slow_libs $::env(SLOW_LIB_FILES)
+set fast_libs $::env(FAST_LIB_FILES)
+
+# Each mode has its scenes before its constraints are read, because the
+# port budgets are measured on them.
+foreach mode {func shift capture} {
+    set ::env(ICU_MODE) $mode
+    set_mode $mode
+    if {$mode ne "func"} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+    read_sdc -mode $mode $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+}
+
+proc eco_report {file_name} {
+    set report [open $file_name w]
+    foreach scene [get_scenes] {
+        puts $report [format "%-16s setup %9.1f ps  TNS %10.1f ps  hold %9.1f ps" [get_name $scene] \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
+    }
+    close $report
+}
+
+extract
+eco_report $::env(REPORTS_DIR)/eco_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells and masters before the repair, so that the nets it touches can be
+# routed again
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# The hold buffers HB1xp67 to HB4xp67 are freed for hold repair alone, as
+# after the tree.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} { lappend touched $net }
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -verbose 1
+
+extract
+eco_report $::env(REPORTS_DIR)/eco_after.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $touched] nets routed again"
