@@ -3,7 +3,7 @@
 # ============================================================================
 
 COLUMN_BUILD   := $(BUILD)/flow_column
-COLUMN_THREADS ?= 4
+COLUMN_THREADS ?= 6
 COLUMN_SDC     ?= constraints/column.sdc
 COLUMN_RTL     := rtl/icu_pkg.sv rtl/icu_sync_cell.sv rtl/icu_reset_sync.sv \
                   rtl/icu_clock_gate.sv rtl/icu_clock_mux.sv rtl/icu_cdc_handshake.sv \
@@ -11,15 +11,14 @@ COLUMN_RTL     := rtl/icu_pkg.sv rtl/icu_sync_cell.sv rtl/icu_reset_sync.sv \
                   rtl/icu_sync_release.sv rtl/icu_apb_regs.sv rtl/icu_base.sv \
                   rtl/icu_slice.sv rtl/icu_tile.sv rtl/icu_column.sv
 
+# Threads are pinned to cores of their own, so that the tile's flow can run
+# beside this one.
+COLUMN_CORES   ?= 9-14
+COLUMN_PIN      = taskset -c $(COLUMN_CORES)
+
 # ----------------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------------
-
-# Until the tile is routed, its views are written from the placed tile, one
-# corner a session, so that the fast view keeps its own clock-to-output.
-TILE_VIEWS     := $(COLUMN_BUILD)/tile_views
-TILE_LEF       := $(TILE_VIEWS)/icu_tile.lef
-TILE_VIEW_SDC  := $(TILE_VIEWS)/icu_tile.sdc
 
 corner_libs     = $(foreach vt,$(VT_NAMES), \
                     $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -31,26 +30,78 @@ VIEW_LIBS_slow    := $(call corner_libs,SS)
 VIEW_LIBS_typical := $(call corner_libs,TT)
 VIEW_LIBS_fast    := $(call corner_libs,FF)
 
-tile_lib        = $(TILE_VIEWS)/icu_tile_$(1).lib
+# The routed tile's hand-off views are used as soon as they exist. Until
+# then the views are written here from the tile's latest database, its
+# clock tree if it has one, one corner a session, so that the fast view
+# keeps its own clock-to-output. Either way the column reads copies that
+# change only when their content does, and no rule of the tile's flow is
+# ever called from here.
+TILE_HANDOFF   := $(BUILD)/flow_tile/views
+TILE_COPY      := $(COLUMN_BUILD)/tile
+INTERIM_VIEWS  := $(COLUMN_BUILD)/tile_views
+
+ifneq ($(wildcard $(TILE_HANDOFF)/README),)
+TILE_SOURCE    := $(TILE_HANDOFF)
+TILE_GDS       := $(abspath $(TILE_COPY)/icu_tile.gds)
+else
+TILE_SOURCE    := $(INTERIM_VIEWS)
+TILE_GDS       :=
+endif
+TILE_VIEWS     := $(TILE_COPY)
+TILE_LEF       := $(TILE_COPY)/icu_tile.lef
+TILE_CHAINS    := $(TILE_COPY)/icu_tile.chains
+tile_lib        = $(TILE_COPY)/icu_tile_$(1).lib
+
+.PHONY: column-force
+column-force:
+
+$(TILE_COPY)/icu_tile_%: column-force
+	@mkdir -p $(TILE_COPY)
+	@if [ -f $(TILE_SOURCE)/icu_tile_$* ]; then cmp -s $(TILE_SOURCE)/icu_tile_$* $@ || cp $(TILE_SOURCE)/icu_tile_$* $@; fi
+
+$(TILE_COPY)/icu_tile.chains $(TILE_COPY)/icu_tile.gds $(TILE_COPY)/source.lef: column-force
+	@mkdir -p $(TILE_COPY)
+	@source=$(TILE_SOURCE)/$(if $(findstring source.lef,$@),icu_tile.lef,$(notdir $@)); \
+	if [ -f $$source ]; then cmp -s $$source $@ || cp $$source $@; fi
+
+ifeq ($(TILE_SOURCE),$(INTERIM_VIEWS))
+$(TILE_COPY)/source.lef: $(INTERIM_VIEWS)/icu_tile.lef
+$(TILE_COPY)/icu_tile_%.lib: $(INTERIM_VIEWS)/icu_tile_%.lib
+endif
+
+# The abstract gets a window in its blockage at each pin.
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(TILE_LEF): $(TILE_COPY)/source.lef flow/column/pin_windows.tcl
+	tclsh flow/column/pin_windows.tcl icu_tile $(TECH_LEF) $< $@
+
+INTERIM_SDC    := $(INTERIM_VIEWS)/icu_tile.sdc
+INTERIM_DB     := $(firstword $(wildcard $(TILE_RESULTS)/4_1_cts.odb) $(TILE_PLACED_DB))
+INTERIM_CLOCKS := $(if $(findstring 4_1_cts,$(INTERIM_DB)),propagated,ideal)
 
 # The driving cell of the tile's clock port would be counted into every arc
 # of the model, so its set_driving_cell commands are left out.
-$(TILE_VIEW_SDC): constraints/tile.sdc
-	mkdir -p $(TILE_VIEWS)
+$(INTERIM_SDC): constraints/tile.sdc
+	mkdir -p $(INTERIM_VIEWS)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } \
 	     skip { if ($$0 !~ /\\$$/) skip = 0; next } { print }' $< > $@
 
-$(TILE_VIEWS)/icu_tile_%.lib: $(TILE_PLACED_DB) $(TILE_VIEW_SDC) tools/column_abstract.tcl
-	ICU_MODE=flow VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS) VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	VIEW_LEF=$(if $(filter slow,$*),1,0) TILE_DB=$(TILE_PLACED_DB) TILE_SDC=$(TILE_VIEW_SDC) \
+$(INTERIM_VIEWS)/source.sum: column-force
+	@mkdir -p $(INTERIM_VIEWS)
+	@sum=$$(sha256sum < $(INTERIM_DB) | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+$(INTERIM_VIEWS)/icu_tile_%.lib: $(INTERIM_VIEWS)/source.sum $(INTERIM_SDC) tools/column_abstract.tcl
+	ICU_MODE=flow VIEW_CORNER=$* VIEW_DIR=$(INTERIM_VIEWS) VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	VIEW_LEF=$(if $(filter slow,$*),1,0) VIEW_CLOCKS=$(INTERIM_CLOCKS) TILE_DB=$(INTERIM_DB) TILE_SDC=$(INTERIM_SDC) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_abstract.tcl \
-	    > $(TILE_VIEWS)/$*.log 2>&1 || { tail -20 $(TILE_VIEWS)/$*.log; exit 1; }
+	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_abstract.tcl \
+	    > $(INTERIM_VIEWS)/$*.log 2>&1 || { tail -20 $(INTERIM_VIEWS)/$*.log; exit 1; }
 
-$(TILE_LEF): $(call tile_lib,slow)
+$(INTERIM_VIEWS)/icu_tile.lef: $(INTERIM_VIEWS)/icu_tile_slow.lib
 
-.PHONY: column-views
-column-views: $(TILE_LEF) $(call tile_lib,slow) $(call tile_lib,typical) $(call tile_lib,fast)
+.PHONY: column-interim-views column-tile-views
+column-interim-views: $(foreach corner,slow typical fast,$(INTERIM_VIEWS)/icu_tile_$(corner).lib)
+column-tile-views: $(TILE_LEF) $(call tile_lib,slow) $(call tile_lib,typical) $(call tile_lib,fast) $(TILE_CHAINS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,7 +117,7 @@ $(COLUMN_NETLIST): $(COLUMN_RTL) $(COLUMN_SDC) $(call tile_lib,slow) tools/synth
 	SYNTH_TOP=icu_column SYNTH_OUT=$(COLUMN_SYNTH_DIR) SYNTH_THREADS=$(COLUMN_THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(call tile_lib,slow)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES=icu_tile SYNTH_RTL="$(COLUMN_RTL)" SYNTH_SDC=$(COLUMN_SDC) ICU_MODE=flow \
-	gatesyn --run-record $(COLUMN_SYNTH_DIR)/run.json tools/synth.tcl \
+	$(COLUMN_PIN) gatesyn --run-record $(COLUMN_SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(COLUMN_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(COLUMN_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|SDC-0" $(COLUMN_SYNTH_DIR)/synth.log || true
 
@@ -74,13 +125,17 @@ $(COLUMN_NETLIST): $(COLUMN_RTL) $(COLUMN_SDC) $(call tile_lib,slow) tools/synth
 column-synth: $(COLUMN_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Floorplan and placement
+# Flow stages
 # ----------------------------------------------------------------------------
 
 COLUMN_WORK      := $(abspath $(COLUMN_BUILD))/orfs
 COLUMN_RESULTS   := $(COLUMN_WORK)/results/asap7/icu_column/base
+COLUMN_REPORTS   := $(COLUMN_WORK)/reports/asap7/icu_column/base
 COLUMN_FLOORPLAN := $(COLUMN_RESULTS)/2_floorplan.odb
 COLUMN_PLACED_DB := $(COLUMN_RESULTS)/3_6_place_repair_timing.odb
+COLUMN_CTS_DB    := $(COLUMN_RESULTS)/4_1_cts.odb
+COLUMN_ROUTED_DB := $(COLUMN_RESULTS)/5_3_fillcell.odb
+COLUMN_FINAL_DB  := $(COLUMN_RESULTS)/6_final.odb
 COLUMN_PLACED_DEF:= $(COLUMN_BUILD)/icu_column_placed.def
 COLUMN_PICTURE   := $(COLUMN_BUILD)/icu_column_placed.png
 
@@ -88,15 +143,19 @@ COLUMN_PICTURE   := $(COLUMN_BUILD)/icu_column_placed.png
 # exists.
 column_die       = $$(echo 'source flow/column/outline.tcl; puts [column::plan {*}[column::tile_outline $(TILE_LEF)]]' | tclsh)
 
-COLUMN_ORFS      = ICU_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+COLUMN_ORFS      = ICU_MODE=flow $(COLUMN_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(abspath flow/column/config.mk) \
                    WORK_HOME=$(COLUMN_WORK) \
                    FLOW_HOME=$(FLOW_HOME) \
                    OPENROAD_EXE=$(PNR_EXE) \
                    NUM_CORES=$(COLUMN_THREADS) \
-                   TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+                   TILE_LEF=$(abspath $(TILE_LEF)) \
+                   TILE_LIB_SLOW=$(abspath $(call tile_lib,slow)) \
+                   TILE_LIB_FAST=$(abspath $(call tile_lib,fast)) \
+                   TILE_GDS="$(TILE_GDS)" \
                    SYNTH_NETLIST_FILES=$(abspath $(COLUMN_NETLIST)) \
                    DONT_USE_CELLS="$(PNR_DONT_USE)" \
+                   PRE_GLOBAL_ROUTE_TCL=$(abspath tools/column_route.tcl) \
                    DIE_AREA="$(column_die)" CORE_AREA="$(column_die)" \
                    -o $(COLUMN_RESULTS)/1_2_yosys.v -o $(COLUMN_RESULTS)/1_2_yosys.sdc
 
@@ -107,14 +166,23 @@ COLUMN_FLOORPLAN_INPUTS := flow/column/config.mk flow/column/outline.tcl flow/co
 COLUMN_TAPCELL_INPUTS   := flow/column/tapcell.tcl
 COLUMN_PDN_INPUTS       := flow/column/pdn.tcl flow/column/pins.tcl
 COLUMN_PLACE_INPUTS     := flow/column/channels.tcl flow/column/legal.tcl
-COLUMN_GLOBAL_INPUTS    := flow/column/strips.tcl flow/column/legal.tcl
+COLUMN_GLOBAL_INPUTS    := flow/column/global_place.tcl flow/column/strips.tcl flow/column/scan_stitch.tcl \
+                           flow/column/legal.tcl
 COLUMN_REPAIR_INPUTS    := flow/column/place_report.tcl
+COLUMN_CTS_INPUTS       := flow/column/route.mk flow/column/clock_cells.tcl flow/column/clock_spine.tcl \
+                           flow/column/clock_balance.tcl flow/column/cts_repair.tcl flow/column/legal.tcl \
+                           flow/common/wire_rc.tcl
+COLUMN_GRT_INPUTS       := tools/column_route.tcl
 
-# The flow tracks neither the netlist beside it nor the hooks, so a stage
-# whose such inputs are newer than its database is removed first.
-column_restart = for input in $(2); do \
-                   if [ $$input -nt $(COLUMN_RESULTS)/$(1).odb ]; then rm -f $(COLUMN_RESULTS)/$(1).odb; fi; \
-                 done
+COLUMN_ECO_INPUTS       := flow/column/eco.tcl
+
+# The flow tracks neither the netlist beside it nor the hooks. Each stage
+# keeps a digest of such inputs, and a stage whose inputs read differently
+# loses its database, so that the flow restarts there.
+column_restart = sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); stamp=$(COLUMN_RESULTS)/$(1).stamp; \
+                 if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+                   rm -f $(COLUMN_RESULTS)/$(1).odb; echo $$sum > $$stamp; \
+                 fi
 
 column_prepare = mkdir -p $(COLUMN_RESULTS); \
 	$(call column_restart,1_synth,$(COLUMN_SYNTH_INPUTS)); \
@@ -124,17 +192,36 @@ column_prepare = mkdir -p $(COLUMN_RESULTS); \
 	$(call column_restart,3_1_place_gp_skip_io,$(COLUMN_PLACE_INPUTS)); \
 	$(call column_restart,3_3_place_gp,$(COLUMN_GLOBAL_INPUTS)); \
 	$(call column_restart,3_6_place_repair_timing,$(COLUMN_REPAIR_INPUTS)); \
-	cp $(COLUMN_NETLIST) $(COLUMN_RESULTS)/1_2_yosys.v; \
-	cp $(COLUMN_SDC) $(COLUMN_RESULTS)/1_2_yosys.sdc
+	$(call column_restart,4_1_cts,$(COLUMN_CTS_INPUTS)); \
+	$(call column_restart,5_1_grt,$(COLUMN_GRT_INPUTS)); \
+	$(call column_restart,5_3_fillcell,$(COLUMN_ECO_INPUTS)); \
+	cmp -s $(COLUMN_NETLIST) $(COLUMN_RESULTS)/1_2_yosys.v || cp $(COLUMN_NETLIST) $(COLUMN_RESULTS)/1_2_yosys.v; \
+	cmp -s $(COLUMN_SDC) $(COLUMN_RESULTS)/1_2_yosys.sdc || cp $(COLUMN_SDC) $(COLUMN_RESULTS)/1_2_yosys.sdc
 
-$(COLUMN_FLOORPLAN): $(COLUMN_SYNTH_INPUTS) $(COLUMN_FLOORPLAN_INPUTS) $(COLUMN_TAPCELL_INPUTS) \
-                     $(COLUMN_PDN_INPUTS)
+COLUMN_ALL_INPUTS := $(COLUMN_SYNTH_INPUTS) $(COLUMN_FLOORPLAN_INPUTS) $(COLUMN_TAPCELL_INPUTS) \
+                     $(COLUMN_PDN_INPUTS) $(COLUMN_PLACE_INPUTS) $(COLUMN_GLOBAL_INPUTS) \
+                     $(COLUMN_REPAIR_INPUTS) $(COLUMN_CTS_INPUTS) $(COLUMN_GRT_INPUTS) $(COLUMN_ECO_INPUTS)
+
+$(COLUMN_FLOORPLAN): $(COLUMN_ALL_INPUTS)
 	$(column_prepare)
 	$(COLUMN_ORFS) floorplan
 
-$(COLUMN_PLACED_DB): $(COLUMN_FLOORPLAN) $(COLUMN_PLACE_INPUTS) $(COLUMN_GLOBAL_INPUTS) $(COLUMN_REPAIR_INPUTS)
+$(COLUMN_PLACED_DB): $(COLUMN_FLOORPLAN) $(COLUMN_ALL_INPUTS)
 	$(column_prepare)
 	$(COLUMN_ORFS) place_repair_timing
+
+$(COLUMN_CTS_DB): $(COLUMN_PLACED_DB) $(COLUMN_ALL_INPUTS)
+	$(column_prepare)
+	$(COLUMN_ORFS) 4_1_cts
+
+# Global and detailed routing, then the repair of every mode and the fill
+$(COLUMN_ROUTED_DB): $(COLUMN_CTS_DB) $(COLUMN_ALL_INPUTS)
+	$(column_prepare)
+	$(COLUMN_ORFS) 5_3_fillcell
+
+$(COLUMN_FINAL_DB): $(COLUMN_ROUTED_DB) $(if $(TILE_GDS),$(TILE_COPY)/icu_tile.gds)
+	$(column_prepare)
+	$(COLUMN_ORFS) finish
 
 $(COLUMN_PLACED_DEF): $(COLUMN_PLACED_DB)
 	DB=$(COLUMN_PLACED_DB) DEF=$@ $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) flow/common/write_def.tcl \
@@ -142,10 +229,124 @@ $(COLUMN_PLACED_DEF): $(COLUMN_PLACED_DB)
 
 # The picture is drawn by OpenROAD from the DEF, since the placer draws none.
 $(COLUMN_PICTURE): $(COLUMN_PLACED_DEF) flow/column/picture.tcl
-	DEF=$(COLUMN_PLACED_DEF) TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE=$@ \
+	DEF=$(COLUMN_PLACED_DEF) TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE=$@ IMAGE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(COLUMN_THREADS) flow/column/picture.tcl \
 	    > $(COLUMN_BUILD)/picture.log 2>&1 || { tail -20 $(COLUMN_BUILD)/picture.log; exit 1; }
 
-.PHONY: column-floorplan column-place
+.PHONY: column-floorplan column-place column-cts column-route
 column-floorplan: $(COLUMN_FLOORPLAN)
 column-place: $(COLUMN_PLACED_DEF) $(COLUMN_PICTURE)
+column-cts: $(COLUMN_CTS_DB)
+column-route: $(COLUMN_ROUTED_DB)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The final DEF and the layout merged with the tile's, under the names that
+# sign-off reads
+COLUMN_DEF       := $(COLUMN_BUILD)/icu_column.def
+COLUMN_GDS       := $(COLUMN_BUILD)/icu_column.gds
+COLUMN_IMAGE     := doc/images/column.png
+
+$(COLUMN_DEF): $(COLUMN_FINAL_DB)
+	cp $(COLUMN_RESULTS)/6_final.def $@
+
+$(COLUMN_GDS): $(COLUMN_FINAL_DB) $(if $(TILE_GDS),$(TILE_COPY)/icu_tile.gds)
+	$(COLUMN_ORFS) gds
+	cp $(COLUMN_RESULTS)/6_final.gds $@
+
+$(COLUMN_IMAGE): $(COLUMN_DEF) flow/column/picture.tcl
+	mkdir -p $(dir $@)
+	DEF=$(COLUMN_DEF) TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE=$@ IMAGE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(COLUMN_THREADS) flow/column/picture.tcl \
+	    > $(COLUMN_BUILD)/image.log 2>&1 || { tail -20 $(COLUMN_BUILD)/image.log; exit 1; }
+
+.PHONY: column-gds column-image
+column-gds: $(COLUMN_DEF) $(COLUMN_GDS)
+column-image: $(COLUMN_IMAGE)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+COLUMN_VIEWS     := $(COLUMN_BUILD)/views
+COLUMN_VIEW_SDC  := $(COLUMN_VIEWS)/icu_column_view.sdc
+COLUMN_MODES     := func shift capture
+COLUMN_CORNERS   := slow typical fast
+
+# Liberty views come from an SDC without set_driving_cell, each in a session
+# with one corner loaded.
+$(COLUMN_VIEW_SDC): $(COLUMN_SDC)
+	mkdir -p $(COLUMN_VIEWS)
+	awk '/^[ \t]*set_driving_cell/ { skip = 1 } \
+	     skip { if ($$0 !~ /\\$$/) skip = 0; next } { print }' $< > $@
+
+view_environment = VIEW_DIR=$(COLUMN_VIEWS) FINAL_DB=$(COLUMN_FINAL_DB) \
+                   TILE_LIB="$(call tile_lib,$(1))" VIEW_LIBS="$(VIEW_LIBS_$(1))" \
+                   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+                   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/column_views.tcl
+	$(call view_environment,$*) VIEW_CORNER=$* VIEW_SDC=$(COLUMN_VIEW_SDC) ICU_MODE=func \
+	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_views.tcl \
+	    > $(COLUMN_VIEWS)/$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/$*.log; exit 1; }
+
+# Parasitics come with each corner's view, netlist and abstract with the
+# slow one. The abstract gets the windows at its pins that the tile's got.
+$(COLUMN_VIEWS)/icu_column.v $(COLUMN_VIEWS)/icu_column_blocked.lef: $(COLUMN_VIEWS)/icu_column_slow.lib
+
+$(COLUMN_VIEWS)/icu_column.lef: $(COLUMN_VIEWS)/icu_column_blocked.lef flow/column/pin_windows.tcl
+	tclsh flow/column/pin_windows.tcl icu_column $(TECH_LEF) $< $@
+$(COLUMN_VIEWS)/icu_column_%.spef: $(COLUMN_VIEWS)/icu_column_%.lib ;
+
+$(COLUMN_VIEWS)/icu_column_%.sdc: $(COLUMN_FINAL_DB) $(COLUMN_SDC) tools/column_views.tcl
+	$(call view_environment,slow) VIEW_MODE=$* ICU_MODE=$* VIEW_SDC=$(COLUMN_SDC) \
+	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_views.tcl \
+	    > $(COLUMN_VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/sdc_$*.log; exit 1; }
+
+$(COLUMN_VIEWS)/icu_column.chains: $(COLUMN_FINAL_DB) flow/column/scan_chains.tcl $(TILE_CHAINS)
+	DB=$(COLUMN_FINAL_DB) TILE_CHAINS=$(TILE_CHAINS) CHAINS_FILE=$@ \
+	$(PNR_EXE) -exit -no_init flow/column/scan_chains.tcl > $(COLUMN_VIEWS)/chains.log 2>&1 \
+	    || { tail -20 $(COLUMN_VIEWS)/chains.log; exit 1; }
+	tail -1 $(COLUMN_VIEWS)/chains.log
+
+$(COLUMN_VIEWS)/icu_column.gds: $(COLUMN_GDS)
+	mkdir -p $(COLUMN_VIEWS)
+	cp $< $@
+
+COLUMN_HANDOFF := $(addprefix $(COLUMN_VIEWS)/,icu_column.gds icu_column.lef icu_column.v icu_column.def \
+                    icu_column.chains $(foreach corner,$(COLUMN_CORNERS),icu_column_$(corner).lib icu_column_$(corner).spef) \
+                    $(foreach mode,$(COLUMN_MODES),icu_column_$(mode).sdc))
+
+$(COLUMN_VIEWS)/icu_column.def: $(COLUMN_DEF)
+	mkdir -p $(COLUMN_VIEWS)
+	cp $< $@
+
+$(COLUMN_VIEWS)/README: $(COLUMN_HANDOFF)
+	{ echo "Hand-off views of the ICU column (icu_column), from the final database."; echo; \
+	  echo "icu_column.gds              layout, merged with the tile's"; \
+	  echo "icu_column.lef              abstract, supply pins on the M9 bump pads"; \
+	  echo "icu_column.v                final netlist, scan inserted, without fill and taps"; \
+	  echo "icu_column.def              final database as DEF"; \
+	  echo "icu_column.chains           scan segments of every chain in shift order, one a line"; \
+	  for corner in $(COLUMN_CORNERS); do \
+	    printf "%-27s %s\n" icu_column_$$corner.lib "timing model, $$corner corner, written with that corner alone"; \
+	    printf "%-27s %s\n" icu_column_$$corner.spef "parasitics, $$corner corner"; \
+	  done; \
+	  for mode in $(COLUMN_MODES); do printf "%-27s %s\n" icu_column_$$mode.sdc "constraints of mode $$mode"; done; \
+	  echo; echo "Tile views used: $(TILE_SOURCE)"; } > $@
+
+.PHONY: column-views
+column-views: $(COLUMN_HANDOFF) $(COLUMN_VIEWS)/README
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: column-signoff column-signoff-shift
+column-signoff: $(COLUMN_DEF) $(COLUMN_GDS)
+	signoff run signoff/column.toml
+
+column-signoff-shift: $(COLUMN_DEF) $(COLUMN_GDS)
+	signoff run signoff/column_shift.toml

@@ -19,6 +19,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Timing view
 # ----------------------------------------------------------------------------
 
+# A tile with its clock tree gives its insertion delay to the model, which
+# the column's tree is balanced against.
+if {$::env(VIEW_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name icu_tile_$corner -cell_name icu_tile $views/icu_tile_$corner.lib
