@@ -22,7 +22,7 @@ tile-shift,excepted_endpoints,0
 tile-shift,exceptions,6
 tile-shift,hold_slack_ns,0.00773
 tile-shift,period_ns,1
-tile-shift,power_mw,2.78209
+tile-shift,power_mw,2.4848
 tile-shift,setup_slack_ns,0.033386
 tile-shift,synth_cells,7369
 tile-shift,timed_endpoints,19701
