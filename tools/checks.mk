@@ -201,6 +201,15 @@ $(SCAN_SHIFT_DIR)/cells.v:
 SHIFT_SOURCES = rtl/icu_pkg.sv $(SCAN_SHIFT_DIR)/cells.v $(PLATFORM_DIR)/verilog/stdcell/empty.v \
                 scripts/scan_shift_cells.v $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST) scripts/scan_shift_tb.sv
 
+# The chain summary must be traced after both netlists were written, because
+# a rebuild restitches the base and can move inverters from chain to chain.
+shift_summary = [ -r $(CHAINS_SUMMARY) ] || { echo "ERROR no $(CHAINS_SUMMARY): run make check-chains first"; exit 1; }; \
+                for netlist in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
+                    [ ! -e $$netlist ] || [ $(CHAINS_SUMMARY) -nt $$netlist ] || { \
+                        echo "ERROR $(CHAINS_SUMMARY) is older than $$netlist: run make check-chains again"; \
+                        echo "SCAN FAIL: the simulation could not run"; exit 1; }; \
+                done
+
 # $(1) include folder, $(2) log, $(3) more sources and tops
 shift_run = for source in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
                 [ -r $$source ] || { echo "ERROR no netlist $$source"; echo "SCAN FAIL: the simulation could not run"; exit 1; }; \
@@ -213,7 +222,7 @@ shift_run = for source in $(TILE_SHIFT_NETLIST) $(COLUMN_SHIFT_NETLIST); do \
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_SHIFT_DIR)/cells.v
-	@[ -r $(CHAINS_SUMMARY) ] || { echo "ERROR no $(CHAINS_SUMMARY): run make check-chains first"; exit 1; }
+	@$(shift_summary)
 	@tclsh scripts/scan_shift_setup.tcl $(CHAINS_SUMMARY) $(SCAN_SHIFT_DIR)/scan_chains.svh
 	@echo "scan-shift: $(COLUMN_SHIFT_NETLIST) with $(TILE_SHIFT_NETLIST)"
 	@$(call shift_run,$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR)/shift.log,)
@@ -223,7 +232,7 @@ scan-shift: $(SCAN_SHIFT_DIR)/cells.v
 .PHONY: scan-shift-test
 scan-shift-test: $(SCAN_SHIFT_DIR)/cells.v
 	@mkdir -p $(SCAN_SHIFT_DIR)/broken
-	@[ -r $(CHAINS_SUMMARY) ] || { echo "ERROR no $(CHAINS_SUMMARY): run make check-chains first"; exit 1; }
+	@$(shift_summary)
 	@tclsh scripts/scan_shift_setup.tcl $(CHAINS_SUMMARY) $(SCAN_SHIFT_DIR)/broken/scan_chains.svh \
 	    $(SCAN_SHIFT_DIR)/broken/scan_broken.svh 3
 	$(call expect_failure,scan_broken,$(CHECKS_BUILD)/cases/scan_broken.log, \
