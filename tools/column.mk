@@ -55,7 +55,10 @@ tile_lib        = $(TILE_COPY)/icu_tile_$(1).lib
 .PHONY: column-force
 column-force:
 
-$(TILE_COPY)/icu_tile_%: column-force
+# Until the routed views exist, each copy waits for its interim view.
+INTERIM_SOURCE := $(if $(filter $(INTERIM_VIEWS),$(TILE_SOURCE)),$(INTERIM_VIEWS)/icu_tile_%)
+
+$(TILE_COPY)/icu_tile_%: column-force $(INTERIM_SOURCE)
 	@mkdir -p $(TILE_COPY)
 	@if [ -f $(TILE_SOURCE)/icu_tile_$* ]; then cmp -s $(TILE_SOURCE)/icu_tile_$* $@ || cp $(TILE_SOURCE)/icu_tile_$* $@; fi
 
@@ -66,7 +69,6 @@ $(TILE_COPY)/icu_tile.chains $(TILE_COPY)/icu_tile.gds $(TILE_COPY)/source.lef: 
 
 ifeq ($(TILE_SOURCE),$(INTERIM_VIEWS))
 $(TILE_COPY)/source.lef: $(INTERIM_VIEWS)/icu_tile.lef
-$(TILE_COPY)/icu_tile_%.lib: $(INTERIM_VIEWS)/icu_tile_%.lib
 endif
 
 # The abstract gets a window in its blockage at each pin.
@@ -349,4 +351,4 @@ column-signoff: $(COLUMN_DEF) $(COLUMN_GDS)
 	signoff run signoff/column.toml
 
 column-signoff-shift: $(COLUMN_DEF) $(COLUMN_GDS)
-	signoff run signoff/column_shift.toml
+	signoff run signoff/column.toml -D variant=shift
