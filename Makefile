@@ -126,8 +126,10 @@ ci-layout:
 
 # The column's netlist and its flow come from the column's own include.
 .PHONY: column-early
-column-early: $(COLUMN_NETLIST)
-	signoff run signoff/column.toml --early $(COLUMN_NETLIST)
+# The tile's copied views are the routed ones once they exist, else the
+# interim views of its latest database.
+column-early: $(COLUMN_NETLIST) column-tile-views
+	signoff run signoff/column.toml --early $(COLUMN_NETLIST) -D tile_views=$(TILE_COPY)
 
 # ============================================================================
 # Whole sign-off
