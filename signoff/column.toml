@@ -2,8 +2,15 @@
 # column.toml : sign-off configuration of the ICU column
 # ============================================================================
 
-include = "signoff/column.limits.toml"
+# The variant picks the power run, and so the IR drop: func by default, and
+# the chain shift with -D variant=shift.
+include = ["signoff/column.limits.toml", "signoff/column_$variant.toml"]
 design  = "design.json"
+name    = "column-$variant"
+
+[vars]
+variant    = "func"
+tile_views = "build/flow_tile/views"
 
 # The four test clocks come from one tester clock at fixed phases.
 related_clocks = [["tclk0", "tclk1", "tclk2", "tclk3"]]
@@ -11,6 +18,24 @@ related_clocks = [["tclk0", "tclk1", "tclk2", "tclk3"]]
 [files]
 synth = "build/flow_column/synth/icu_column.v"
 def   = "build/flow_column/icu_column.def"
+gds   = "build/flow_column/icu_column.gds"
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+# The routed tile's hand-off views. The column was made with a copy of the
+# abstract that has a window in its blockage at each pin, so that is the one
+# named here.
+[[macro]]
+name = "icu_tile"
+lef  = "build/flow_column/tile/icu_tile.lef"
+gds  = "$tile_views/icu_tile.gds"
+lib  = { slow = "$tile_views/icu_tile_slow.lib", typical = "$tile_views/icu_tile_typical.lib", fast = "$tile_views/icu_tile_fast.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
 
 # One constraint file serves every mode; ICU_MODE picks the mode's clocks,
 # case analysis and budgets.
@@ -28,6 +53,10 @@ vars = { ICU_MODE = "shift" }
 name = "capture"
 sdc  = ["constraints/column.sdc"]
 vars = { ICU_MODE = "capture" }
+
+# ============================================================================
+# Ports
+# ============================================================================
 
 # Drivers and loads stand for the neighbouring units and the chip's clock tree.
 [[timing.port]]
@@ -66,3 +95,89 @@ name      = ["fetch_credit*", "sync_ready", "ctrl_east*", "ctrl_west*", "prdata*
              "scan_out*"]
 modes     = ["shift", "capture"]
 output_ns = [0.0, 2.0]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The supply is fed at the M9 bump pads (16 um, 50 um pitch, VDD and VSS
+# alternating) that the grid script draws for this die: five points on each
+# pad, on its middle and outer fingers, since a bump contacts the whole pad.
+# The variant's file names the run.
+[power]
+sources.VDD = [
+    ["M9", 17.444, 14.380], ["M9", 12.244, 9.380], ["M9", 22.644, 9.380], ["M9", 12.244, 19.380], ["M9", 22.644, 19.380],
+    ["M9", 17.444, 114.380], ["M9", 12.244, 109.380], ["M9", 22.644, 109.380], ["M9", 12.244, 119.380], ["M9", 22.644, 119.380],
+    ["M9", 17.444, 214.380], ["M9", 12.244, 209.380], ["M9", 22.644, 209.380], ["M9", 12.244, 219.380], ["M9", 22.644, 219.380],
+    ["M9", 17.444, 314.380], ["M9", 12.244, 309.380], ["M9", 22.644, 309.380], ["M9", 12.244, 319.380], ["M9", 22.644, 319.380],
+    ["M9", 17.444, 414.380], ["M9", 12.244, 409.380], ["M9", 22.644, 409.380], ["M9", 12.244, 419.380], ["M9", 22.644, 419.380],
+    ["M9", 67.444, 64.380], ["M9", 62.244, 59.380], ["M9", 72.644, 59.380], ["M9", 62.244, 69.380], ["M9", 72.644, 69.380],
+    ["M9", 67.444, 164.380], ["M9", 62.244, 159.380], ["M9", 72.644, 159.380], ["M9", 62.244, 169.380], ["M9", 72.644, 169.380],
+    ["M9", 67.444, 264.380], ["M9", 62.244, 259.380], ["M9", 72.644, 259.380], ["M9", 62.244, 269.380], ["M9", 72.644, 269.380],
+    ["M9", 67.444, 364.380], ["M9", 62.244, 359.380], ["M9", 72.644, 359.380], ["M9", 62.244, 369.380], ["M9", 72.644, 369.380],
+]
+sources.VSS = [
+    ["M9", 17.444, 64.380], ["M9", 12.244, 59.380], ["M9", 22.644, 59.380], ["M9", 12.244, 69.380], ["M9", 22.644, 69.380],
+    ["M9", 17.444, 164.380], ["M9", 12.244, 159.380], ["M9", 22.644, 159.380], ["M9", 12.244, 169.380], ["M9", 22.644, 169.380],
+    ["M9", 17.444, 264.380], ["M9", 12.244, 259.380], ["M9", 22.644, 259.380], ["M9", 12.244, 269.380], ["M9", 22.644, 269.380],
+    ["M9", 17.444, 364.380], ["M9", 12.244, 359.380], ["M9", 22.644, 359.380], ["M9", 12.244, 369.380], ["M9", 22.644, 369.380],
+    ["M9", 67.444, 14.380], ["M9", 62.244, 9.380], ["M9", 72.644, 9.380], ["M9", 62.244, 19.380], ["M9", 72.644, 19.380],
+    ["M9", 67.444, 114.380], ["M9", 62.244, 109.380], ["M9", 72.644, 109.380], ["M9", 62.244, 119.380], ["M9", 72.644, 119.380],
+    ["M9", 67.444, 214.380], ["M9", 62.244, 209.380], ["M9", 72.644, 209.380], ["M9", 62.244, 219.380], ["M9", 72.644, 219.380],
+    ["M9", 67.444, 314.380], ["M9", 62.244, 309.380], ["M9", 72.644, 309.380], ["M9", 62.244, 319.380], ["M9", 72.644, 319.380],
+    ["M9", 67.444, 414.380], ["M9", 62.244, 409.380], ["M9", 72.644, 409.380], ["M9", 62.244, 419.380], ["M9", 72.644, 419.380],
+]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Scan is inserted by the layout flow, so the final netlist is compared with
+# the RTL in func, with the test controls held.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0, "gen_tile[0].u_tile/scan_up_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the base segments after global placement, which takes scan_out off its ties and moves tile 0's scan_up_in from scan_in to the end of the first base segment; that pin only shifts, so func holds it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "the register file is word addressed, and the interface specification ignores paddr[1:0]"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Both resets are asserted at their pins and released through two-flop
+# synchronizers, each in the domain it resets.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each reaching only its own two-flop synchronizer"
+
+# In the test modes both synchronizers shift and capture on test_clk0, and
+# the reset pins are held by the tester.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift", "capture"]
+reason = "the tester holds both resets while it shifts and captures, and both synchronizers run on test_clk0"
+
+# Handshake between the APB and core domains: each side's flag and its
+# reset reach the other side through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_base.u_handshake.request_flag", "u_base.u_handshake.acknowledge",
+          "u_base.u_core_reset.u_sync.stage2", "u_base.u_apb_reset.u_sync.stage2"]
+modes  = ["func"]
+reason = "request and acknowledge flags and each side's synchronized reset, each into a two-flop synchronizer of the other domain"
+
+# The request and response words are held while the flag crosses, and the
+# receiving side takes them only once its synchronized flag says so.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_base.u_handshake.request", "u_base.u_handshake.response"]
+modes  = ["func"]
+reason = "held request and response words, taken on the synchronized request (serve) or acknowledge (done)"
