@@ -12,10 +12,12 @@ That put an APB flip-flop first in chain 0. ``scan_in`` is timed against
 the crossing bound of 1,000 ps, so the port, its buffer, a hold buffer and
 the wire across the base had 500 ps.
 
+The placement report gave the worst path from ``scan_in[0]`` to
+``u_base.u_handshake.request[47]`` (its scan input) with a slack of
+-54.7 ps, and the repair left it unmet:
+
 .. code-block:: text
 
-   [INFO LPN-0116] The worst path runs from scan_in[0] to
-                   u_base.u_handshake.request\[47\]$_DFF_P_/SI, with slack -54.659.
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
 2. Fix
