@@ -101,8 +101,8 @@ ci-flow:
 .PHONY: tile-equiv
 tile-equiv: tile-equiv-run
 
-# Function checks of both levels, mutants included
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Function checks of both levels, mutants and coverage included
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: column-function
 column-function:
