@@ -1,0 +1,151 @@
+==========
+Run Table
+==========
+
+Each run that decided something has a record in this folder. The table
+gives the stage it reached and its figures at SS (setup) and FF (hold),
+with the commit it ran at. Figures before the clock tree are with ideal
+clocks. Cell area excludes taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - `sizing <sizing.rst>`_, tile
+     - placement
+     - +245.5
+     - 0
+     - +2.0
+     - none
+     - none
+     - 1,482.7
+     - 61d4dc1
+   * - `sizing <sizing.rst>`_, column
+     - placement
+     - +177.4
+     - 0
+     - +1.0
+     - none
+     - none
+     - base only
+     - 0773b5b
+   * - `tile 01 <tile_01_scan_stitch.rst>`_
+     - placement
+     - +77.8
+     - 0
+     - +2.0
+     - none
+     - none
+     - 1,485.4
+     - 889e1b3
+   * - `tile 02 <tile_02_hold_buffers.rst>`_
+     - clock tree
+     - +26.5
+     - 0
+     - +10.0
+     - none
+     - none
+     - 1,537.4
+     - 889e1b3
+   * - `tile 03 <tile_03_route.rst>`_
+     - GDS
+     - +31.3
+     - 0
+     - +9.5
+     - 0
+     - 1, then 0
+     - 1,549.7
+     - 889e1b3
+   * - `tile 04 <tile_04_signoff.rst>`_
+     - SIGNOFF PASS
+     - +33.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,549.7
+     - a2edebd
+   * - `column 01 <column_01_interim_tile_views.rst>`_
+     - clock tree
+     - see record
+     - see record
+     - see record
+     - none
+     - none
+     - see record
+     - 3ede4af
+   * - `column 02 <column_02_clock_mux_selects.rst>`_
+     - clock tree
+     - see record
+     - see record
+     - see record
+     - none
+     - none
+     - see record
+     - 3ede4af
+   * - `column 03 <column_03_scan_order.rst>`_
+     - clock tree
+     - -55.3, then +95.5
+     - -72.9, then 0
+     - see record
+     - none
+     - none
+     - see record
+     - 3ede4af
+   * - `column 04 <column_04_tile_pin_access.rst>`_
+     - global route
+     - see record
+     - see record
+     - see record
+     - 0
+     - none
+     - see record
+     - 3ede4af
+   * - `column 05 <column_05_repair_at_global_route.rst>`_
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - 1,357,367, then 0
+     - none
+     - see record
+     - 3ede4af
+   * - `column 06 <column_06_side_pin_tracks.rst>`_
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - 0
+     - 23,090, then 12
+     - see record
+     - 3ede4af
+   * - `column 07 <column_07_pin_strap_spacing.rst>`_
+     - GDS
+     - see record
+     - see record
+     - see record
+     - 0
+     - 12, then 0
+     - see record
+     - 3ede4af
+   * - column first whole sign-off run
+     - SIGNOFF FAIL (DRC, equivalence, RTL comparison, record)
+     - +108.8
+     - 0
+     - +9.6
+     - 0
+     - 6 (M9.W.5)
+     - 4,522.6
+     - 556761e
+
+The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
+with the same verdict and figures in func; the shift variant's power moved
+with the bench's shift run and was recorded again (``runs/signoff.csv``).
