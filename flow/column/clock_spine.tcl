@@ -19,9 +19,9 @@ proc centre {box} {
 # The spine leaves the root mux through one buffer beside it and climbs the
 # middle of the column, over tile 0's clock pin, to the channel below tile 3.
 # There it branches as an H-tree down to the channel below tile 1 and up to
-# that below tile 5, and each branch feeds the two pair muxes beside it, 45
-# um away on either side. Each pair mux drives one leaf buffer a tile, both
-# beside it.
+# that below tile 5, and each branch feeds the two pair muxes beside it, one
+# tile pitch away on either side. Each pair mux drives one leaf buffer a
+# tile, both beside it.
 #
 #   cell                   master               channel below tile
 set spine_cells {

@@ -57,6 +57,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 # after the tree.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -93,7 +93,9 @@ add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid column {*}[upright_straps M5   0.120  0.072     5.4]
 add_pdn_stripe -grid column -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid column {*}[upright_straps M7   0.544  0.544    10.8]
-add_pdn_stripe -grid column -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00 -offset 2.000
+# M8 is as dense as its spacing for wide metal (1 um) lets it be, since the
+# base's far corners draw their current from pads up to 60 um away.
+add_pdn_stripe -grid column -layer M8 -width 1.600 -spacing 1.000 -pitch 5.20 -offset 2.000
 
 # Vias above M6 keep the cut spacing of the rules: pdngen's own pitch puts
 # V6 cuts 34 nm apart against 45 nm allowed.
@@ -118,9 +120,13 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Pads of 16 um on a 50 um grid centred on the die, VDD and VSS alternating
-# in both directions, over the M8 straps.
+# in both directions, over the M8 straps. M9 may be 2 um wide at most, so
+# each pad is five upright fingers of 1.6 um, 1 um apart, the spacing that
+# wide M9 asks.
 set pad_size  16.0
 set pad_pitch 50.0
+#               width  pitch  count
+set fingers [list 1.6   2.6    5]
 set columns   [expr {int(($die_width - $pad_size) / $pad_pitch) + 1}]
 set rows      [expr {int(($die_height - $pad_size) / $pad_pitch) + 1}]
 set first_x   [expr {($die_width - ($columns - 1) * $pad_pitch) / 2}]
@@ -136,11 +142,15 @@ for {set column_index 0} {$column_index < $columns} {incr column_index} {
         set net_name [expr {($column_index + $row_index) % 2 ? "VSS" : "VDD"}]
         set x [expr {$first_x + $column_index * $pad_pitch}]
         set y [expr {$first_y + $row_index * $pad_pitch}]
-        set box [lmap value [list [expr {$x - $pad_size / 2}] [expr {$y - $pad_size / 2}] \
-                                  [expr {$x + $pad_size / 2}] [expr {$y + $pad_size / 2}]] \
-                     { expr {round($value * $unit)} }]
-        odb::dbSBox_create $pads($net_name) $m9 {*}$box STRIPE
-        lappend boxes($net_name) $box
+        lassign $fingers finger_width finger_pitch finger_count
+        for {set finger 0} {$finger < $finger_count} {incr finger} {
+            set centre [expr {$x + ($finger - ($finger_count - 1) / 2.0) * $finger_pitch}]
+            set box [lmap value [list [expr {$centre - $finger_width / 2}] [expr {$y - $pad_size / 2}] \
+                                      [expr {$centre + $finger_width / 2}] [expr {$y + $pad_size / 2}]] \
+                         { expr {round($value * $unit)} }]
+            odb::dbSBox_create $pads($net_name) $m9 {*}$box STRIPE
+            lappend boxes($net_name) $box
+        }
     }
 }
 

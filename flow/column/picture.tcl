@@ -10,8 +10,8 @@ foreach flavour {R L SL} {
 read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 
-# Cells and tiles, with the nets and the supply grid hidden, at the given
-# microns a pixel
+# Tiles and clock wires, with the signal nets and the supply grid hidden,
+# at the given microns a pixel
 save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \

@@ -27,6 +27,11 @@ export HOLD_SLACK_MARGIN      = 5
 
 export MIN_CLK_ROUTING_LAYER  = M4
 
+# Setup and hold are repaired once more only on the routed database, on
+# extracted wires. The repair on global routes padded hold at 2,007 more
+# ends, which took hold buffers over 8% of the cell area.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ============================================================================
 # Detailed route
 # ============================================================================
