@@ -23,3 +23,18 @@ which asks 72 nm.
 
 Pins keep two pitches from the supply shapes on their layer, which leaves
 at least 84 nm on M5 and 112 nm on M6.
+
+3. Results
+==========
+
+The routed column compares as follows.
+
+.. table::
+
+   ==================================  ==========  ==========
+   Figure                              One pitch   Two pitches
+   ==================================  ==========  ==========
+   violations after detailed routing   12          0
+   fetch pins under their tile pin     698 of 820  637 of 820
+   farthest fetch pin off its target   0.273 um    0.48 um
+   ==================================  ==========  ==========

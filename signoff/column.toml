@@ -101,31 +101,67 @@ output_ns = [0.0, 2.0]
 # ============================================================================
 
 # The supply is fed at the M9 bump pads (16 um, 50 um pitch, VDD and VSS
-# alternating) that the grid script draws for this die: five points on each
-# pad, on its middle and outer fingers, since a bump contacts the whole pad.
-# The variant's file names the run.
+# alternating) that the grid script draws for this die: fifteen points on
+# each pad, three along each of its five fingers, since a bump contacts the
+# whole pad. The variant's file names the run.
 [power]
 sources.VDD = [
-    ["M9", 17.444, 14.380], ["M9", 12.244, 9.380], ["M9", 22.644, 9.380], ["M9", 12.244, 19.380], ["M9", 22.644, 19.380],
-    ["M9", 17.444, 114.380], ["M9", 12.244, 109.380], ["M9", 22.644, 109.380], ["M9", 12.244, 119.380], ["M9", 22.644, 119.380],
-    ["M9", 17.444, 214.380], ["M9", 12.244, 209.380], ["M9", 22.644, 209.380], ["M9", 12.244, 219.380], ["M9", 22.644, 219.380],
-    ["M9", 17.444, 314.380], ["M9", 12.244, 309.380], ["M9", 22.644, 309.380], ["M9", 12.244, 319.380], ["M9", 22.644, 319.380],
-    ["M9", 17.444, 414.380], ["M9", 12.244, 409.380], ["M9", 22.644, 409.380], ["M9", 12.244, 419.380], ["M9", 22.644, 419.380],
-    ["M9", 67.444, 64.380], ["M9", 62.244, 59.380], ["M9", 72.644, 59.380], ["M9", 62.244, 69.380], ["M9", 72.644, 69.380],
-    ["M9", 67.444, 164.380], ["M9", 62.244, 159.380], ["M9", 72.644, 159.380], ["M9", 62.244, 169.380], ["M9", 72.644, 169.380],
-    ["M9", 67.444, 264.380], ["M9", 62.244, 259.380], ["M9", 72.644, 259.380], ["M9", 62.244, 269.380], ["M9", 72.644, 269.380],
-    ["M9", 67.444, 364.380], ["M9", 62.244, 359.380], ["M9", 72.644, 359.380], ["M9", 62.244, 369.380], ["M9", 72.644, 369.380],
+    ["M9", 12.244, 8.380], ["M9", 12.244, 14.380], ["M9", 12.244, 20.380], ["M9", 14.844, 8.380], ["M9", 14.844, 14.380],
+    ["M9", 14.844, 20.380], ["M9", 17.444, 8.380], ["M9", 17.444, 14.380], ["M9", 17.444, 20.380], ["M9", 20.044, 8.380],
+    ["M9", 20.044, 14.380], ["M9", 20.044, 20.380], ["M9", 22.644, 8.380], ["M9", 22.644, 14.380], ["M9", 22.644, 20.380],
+    ["M9", 12.244, 108.380], ["M9", 12.244, 114.380], ["M9", 12.244, 120.380], ["M9", 14.844, 108.380], ["M9", 14.844, 114.380],
+    ["M9", 14.844, 120.380], ["M9", 17.444, 108.380], ["M9", 17.444, 114.380], ["M9", 17.444, 120.380], ["M9", 20.044, 108.380],
+    ["M9", 20.044, 114.380], ["M9", 20.044, 120.380], ["M9", 22.644, 108.380], ["M9", 22.644, 114.380], ["M9", 22.644, 120.380],
+    ["M9", 12.244, 208.380], ["M9", 12.244, 214.380], ["M9", 12.244, 220.380], ["M9", 14.844, 208.380], ["M9", 14.844, 214.380],
+    ["M9", 14.844, 220.380], ["M9", 17.444, 208.380], ["M9", 17.444, 214.380], ["M9", 17.444, 220.380], ["M9", 20.044, 208.380],
+    ["M9", 20.044, 214.380], ["M9", 20.044, 220.380], ["M9", 22.644, 208.380], ["M9", 22.644, 214.380], ["M9", 22.644, 220.380],
+    ["M9", 12.244, 308.380], ["M9", 12.244, 314.380], ["M9", 12.244, 320.380], ["M9", 14.844, 308.380], ["M9", 14.844, 314.380],
+    ["M9", 14.844, 320.380], ["M9", 17.444, 308.380], ["M9", 17.444, 314.380], ["M9", 17.444, 320.380], ["M9", 20.044, 308.380],
+    ["M9", 20.044, 314.380], ["M9", 20.044, 320.380], ["M9", 22.644, 308.380], ["M9", 22.644, 314.380], ["M9", 22.644, 320.380],
+    ["M9", 12.244, 408.380], ["M9", 12.244, 414.380], ["M9", 12.244, 420.380], ["M9", 14.844, 408.380], ["M9", 14.844, 414.380],
+    ["M9", 14.844, 420.380], ["M9", 17.444, 408.380], ["M9", 17.444, 414.380], ["M9", 17.444, 420.380], ["M9", 20.044, 408.380],
+    ["M9", 20.044, 414.380], ["M9", 20.044, 420.380], ["M9", 22.644, 408.380], ["M9", 22.644, 414.380], ["M9", 22.644, 420.380],
+    ["M9", 62.244, 58.380], ["M9", 62.244, 64.380], ["M9", 62.244, 70.380], ["M9", 64.844, 58.380], ["M9", 64.844, 64.380],
+    ["M9", 64.844, 70.380], ["M9", 67.444, 58.380], ["M9", 67.444, 64.380], ["M9", 67.444, 70.380], ["M9", 70.044, 58.380],
+    ["M9", 70.044, 64.380], ["M9", 70.044, 70.380], ["M9", 72.644, 58.380], ["M9", 72.644, 64.380], ["M9", 72.644, 70.380],
+    ["M9", 62.244, 158.380], ["M9", 62.244, 164.380], ["M9", 62.244, 170.380], ["M9", 64.844, 158.380], ["M9", 64.844, 164.380],
+    ["M9", 64.844, 170.380], ["M9", 67.444, 158.380], ["M9", 67.444, 164.380], ["M9", 67.444, 170.380], ["M9", 70.044, 158.380],
+    ["M9", 70.044, 164.380], ["M9", 70.044, 170.380], ["M9", 72.644, 158.380], ["M9", 72.644, 164.380], ["M9", 72.644, 170.380],
+    ["M9", 62.244, 258.380], ["M9", 62.244, 264.380], ["M9", 62.244, 270.380], ["M9", 64.844, 258.380], ["M9", 64.844, 264.380],
+    ["M9", 64.844, 270.380], ["M9", 67.444, 258.380], ["M9", 67.444, 264.380], ["M9", 67.444, 270.380], ["M9", 70.044, 258.380],
+    ["M9", 70.044, 264.380], ["M9", 70.044, 270.380], ["M9", 72.644, 258.380], ["M9", 72.644, 264.380], ["M9", 72.644, 270.380],
+    ["M9", 62.244, 358.380], ["M9", 62.244, 364.380], ["M9", 62.244, 370.380], ["M9", 64.844, 358.380], ["M9", 64.844, 364.380],
+    ["M9", 64.844, 370.380], ["M9", 67.444, 358.380], ["M9", 67.444, 364.380], ["M9", 67.444, 370.380], ["M9", 70.044, 358.380],
+    ["M9", 70.044, 364.380], ["M9", 70.044, 370.380], ["M9", 72.644, 358.380], ["M9", 72.644, 364.380], ["M9", 72.644, 370.380],
 ]
 sources.VSS = [
-    ["M9", 17.444, 64.380], ["M9", 12.244, 59.380], ["M9", 22.644, 59.380], ["M9", 12.244, 69.380], ["M9", 22.644, 69.380],
-    ["M9", 17.444, 164.380], ["M9", 12.244, 159.380], ["M9", 22.644, 159.380], ["M9", 12.244, 169.380], ["M9", 22.644, 169.380],
-    ["M9", 17.444, 264.380], ["M9", 12.244, 259.380], ["M9", 22.644, 259.380], ["M9", 12.244, 269.380], ["M9", 22.644, 269.380],
-    ["M9", 17.444, 364.380], ["M9", 12.244, 359.380], ["M9", 22.644, 359.380], ["M9", 12.244, 369.380], ["M9", 22.644, 369.380],
-    ["M9", 67.444, 14.380], ["M9", 62.244, 9.380], ["M9", 72.644, 9.380], ["M9", 62.244, 19.380], ["M9", 72.644, 19.380],
-    ["M9", 67.444, 114.380], ["M9", 62.244, 109.380], ["M9", 72.644, 109.380], ["M9", 62.244, 119.380], ["M9", 72.644, 119.380],
-    ["M9", 67.444, 214.380], ["M9", 62.244, 209.380], ["M9", 72.644, 209.380], ["M9", 62.244, 219.380], ["M9", 72.644, 219.380],
-    ["M9", 67.444, 314.380], ["M9", 62.244, 309.380], ["M9", 72.644, 309.380], ["M9", 62.244, 319.380], ["M9", 72.644, 319.380],
-    ["M9", 67.444, 414.380], ["M9", 62.244, 409.380], ["M9", 72.644, 409.380], ["M9", 62.244, 419.380], ["M9", 72.644, 419.380],
+    ["M9", 12.244, 58.380], ["M9", 12.244, 64.380], ["M9", 12.244, 70.380], ["M9", 14.844, 58.380], ["M9", 14.844, 64.380],
+    ["M9", 14.844, 70.380], ["M9", 17.444, 58.380], ["M9", 17.444, 64.380], ["M9", 17.444, 70.380], ["M9", 20.044, 58.380],
+    ["M9", 20.044, 64.380], ["M9", 20.044, 70.380], ["M9", 22.644, 58.380], ["M9", 22.644, 64.380], ["M9", 22.644, 70.380],
+    ["M9", 12.244, 158.380], ["M9", 12.244, 164.380], ["M9", 12.244, 170.380], ["M9", 14.844, 158.380], ["M9", 14.844, 164.380],
+    ["M9", 14.844, 170.380], ["M9", 17.444, 158.380], ["M9", 17.444, 164.380], ["M9", 17.444, 170.380], ["M9", 20.044, 158.380],
+    ["M9", 20.044, 164.380], ["M9", 20.044, 170.380], ["M9", 22.644, 158.380], ["M9", 22.644, 164.380], ["M9", 22.644, 170.380],
+    ["M9", 12.244, 258.380], ["M9", 12.244, 264.380], ["M9", 12.244, 270.380], ["M9", 14.844, 258.380], ["M9", 14.844, 264.380],
+    ["M9", 14.844, 270.380], ["M9", 17.444, 258.380], ["M9", 17.444, 264.380], ["M9", 17.444, 270.380], ["M9", 20.044, 258.380],
+    ["M9", 20.044, 264.380], ["M9", 20.044, 270.380], ["M9", 22.644, 258.380], ["M9", 22.644, 264.380], ["M9", 22.644, 270.380],
+    ["M9", 12.244, 358.380], ["M9", 12.244, 364.380], ["M9", 12.244, 370.380], ["M9", 14.844, 358.380], ["M9", 14.844, 364.380],
+    ["M9", 14.844, 370.380], ["M9", 17.444, 358.380], ["M9", 17.444, 364.380], ["M9", 17.444, 370.380], ["M9", 20.044, 358.380],
+    ["M9", 20.044, 364.380], ["M9", 20.044, 370.380], ["M9", 22.644, 358.380], ["M9", 22.644, 364.380], ["M9", 22.644, 370.380],
+    ["M9", 62.244, 8.380], ["M9", 62.244, 14.380], ["M9", 62.244, 20.380], ["M9", 64.844, 8.380], ["M9", 64.844, 14.380],
+    ["M9", 64.844, 20.380], ["M9", 67.444, 8.380], ["M9", 67.444, 14.380], ["M9", 67.444, 20.380], ["M9", 70.044, 8.380],
+    ["M9", 70.044, 14.380], ["M9", 70.044, 20.380], ["M9", 72.644, 8.380], ["M9", 72.644, 14.380], ["M9", 72.644, 20.380],
+    ["M9", 62.244, 108.380], ["M9", 62.244, 114.380], ["M9", 62.244, 120.380], ["M9", 64.844, 108.380], ["M9", 64.844, 114.380],
+    ["M9", 64.844, 120.380], ["M9", 67.444, 108.380], ["M9", 67.444, 114.380], ["M9", 67.444, 120.380], ["M9", 70.044, 108.380],
+    ["M9", 70.044, 114.380], ["M9", 70.044, 120.380], ["M9", 72.644, 108.380], ["M9", 72.644, 114.380], ["M9", 72.644, 120.380],
+    ["M9", 62.244, 208.380], ["M9", 62.244, 214.380], ["M9", 62.244, 220.380], ["M9", 64.844, 208.380], ["M9", 64.844, 214.380],
+    ["M9", 64.844, 220.380], ["M9", 67.444, 208.380], ["M9", 67.444, 214.380], ["M9", 67.444, 220.380], ["M9", 70.044, 208.380],
+    ["M9", 70.044, 214.380], ["M9", 70.044, 220.380], ["M9", 72.644, 208.380], ["M9", 72.644, 214.380], ["M9", 72.644, 220.380],
+    ["M9", 62.244, 308.380], ["M9", 62.244, 314.380], ["M9", 62.244, 320.380], ["M9", 64.844, 308.380], ["M9", 64.844, 314.380],
+    ["M9", 64.844, 320.380], ["M9", 67.444, 308.380], ["M9", 67.444, 314.380], ["M9", 67.444, 320.380], ["M9", 70.044, 308.380],
+    ["M9", 70.044, 314.380], ["M9", 70.044, 320.380], ["M9", 72.644, 308.380], ["M9", 72.644, 314.380], ["M9", 72.644, 320.380],
+    ["M9", 62.244, 408.380], ["M9", 62.244, 414.380], ["M9", 62.244, 420.380], ["M9", 64.844, 408.380], ["M9", 64.844, 414.380],
+    ["M9", 64.844, 420.380], ["M9", 67.444, 408.380], ["M9", 67.444, 414.380], ["M9", 67.444, 420.380], ["M9", 70.044, 408.380],
+    ["M9", 70.044, 414.380], ["M9", 70.044, 420.380], ["M9", 72.644, 408.380], ["M9", 72.644, 414.380], ["M9", 72.644, 420.380],
 ]
 
 # ============================================================================
