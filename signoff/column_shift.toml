@@ -7,8 +7,12 @@
 # the window keeps the shift alone. The bench prints no figure for these
 # times, so the window must follow the bench by hand when its shift run
 # changes.
+#
+# Each tile counts with the power of the tile's own shift run
+# (runs/signoff.csv, tile-shift).
 [power]
 mode     = "shift"
 workload = "test=shift +period_ns=5"
 from_ns  = 1200
 to_ns    = 2600
+macro_mw.icu_tile = 2.485

@@ -83,7 +83,9 @@ set m6_pitch  [expr {double($m6_pitch) / $unit}]
 # ----------------------------------------------------------------------------
 
 # Rails, M5 and M6 straps in the base, channels and strips as in the tile, M7
-# straps over the whole column, M8 straps under the bump pads.
+# straps over the whole column, M8 straps under the bump pads. The M7 pairs
+# stand about 5.4 um apart, because they carry each tile's current down to
+# its M6 straps, and at 11.5 um the drop over the tiles reached 1.97%.
 define_pdn_grid -name column -voltage_domains CORE
 
 add_pdn_stripe -grid column -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -92,7 +94,7 @@ add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 #                                                   width  spacing  target pitch
 add_pdn_stripe -grid column {*}[upright_straps M5   0.120  0.072     5.4]
 add_pdn_stripe -grid column -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid column {*}[upright_straps M7   0.544  0.544    10.8]
+add_pdn_stripe -grid column {*}[upright_straps M7   0.544  0.544     5.4]
 # M8 is as dense as its spacing for wide metal (1 um) lets it be, since the
 # base's far corners draw their current from pads up to 60 um away.
 add_pdn_stripe -grid column -layer M8 -width 1.600 -spacing 1.000 -pitch 5.20 -offset 2.000
