@@ -7,8 +7,7 @@ below each tile and a side strip on each side of the stack. Its outline is
 worked out by the flow from the tile's abstract, so a new tile outline gives a
 new column without edits. The rules and the figures below are those the
 floorplan scripts apply. Figures for the present tile (74.52 x 37.26 um, 20
-channels) rest on an abstract of the placed tile and are estimates until the
-routed tile's views replace it.
+channels) rest on the routed tile's hand-off views.
 
 1. Outline
 ==========
@@ -30,15 +29,14 @@ Each tile's origin must also fall on the column's M4 and M6 tracks and on an
 even row, so that the side pins meet the column's tracks and the tile's first
 row has the orientation of the column row beside it. The least such step is
 32 rows (8.64 um, with rows of 0.27 um, M4 of 0.048 um and M6 of 0.064 um).
-The channel is the narrowest of 30 to 37 rows (8.10 to 9.99 um) that makes the
-tile pitch a whole number of steps. Tile heights whose row count is 27 to 31,
-0, 1 or 2 more than a multiple of 32 have one, such as 130, 160 or 162 rows.
+The channel is the narrowest of 22 to 37 rows (5.94 to 9.99 um) that makes
+the tile pitch a whole number of steps. For the present tile of 138 rows it
+is 22 rows, and the tile pitch of 160 rows is five steps.
 
 Where none fits, the step falls back to 8 rows (2.16 um), which keeps rows
-and M4 in line but not M6. The present tile of 138 rows falls back, with
-channels of 30 rows. Its M6 side pins then lie up to 48 nm off the column's
-M6 tracks, the column pins beside them are moved to the nearest free track,
-and the column's M6 straps continue tile 0's own straps only.
+and M4 in line but not M6. The router then cannot reach the tiles' M6 side
+pins, which lie off its tracks by 16 to 48 nm, so the channel is not kept
+wider than the longer step allows.
 
 1.3 Base
 --------
@@ -74,11 +72,11 @@ to north.
    ===============  ======  ============  ========================================
    Region           Rows    Height (um)   Contents
    ===============  ======  ============  ========================================
-   base             282     76.14         base logic, root and APB clock muxes
-   channel (x8)     30      8.10          pair muxes and their select gates
+   base             298     80.46         base logic, root and APB clock muxes
+   channel (x8)     22      5.94          pair muxes, spine and tile leaf buffers
    tile (x8)        138     37.26         tile, with a strip on each side
    top margin       10      2.70          chain turns above tile 7
-   column           1,636   441.72        84.888 um wide
+   column           1,588   428.76        84.888 um wide
    ===============  ======  ============  ========================================
 
 Rows stop one halo short of each tile (9 sites across, one row up and down),
@@ -95,12 +93,23 @@ blocked on M1 to M6. Over each tile the column adds a blockage for signals on
 M7 over the same square. It is made after the supply grid, so that the M7
 straps cross it and can feed the monitor.
 
-3. Pins
+3. Tile Abstract
+================
+
+The tile's abstract blocks each of M1 to M6 over the whole tile, its pins
+included. The column uses a copy with a window cut around each signal pin,
+as deep as the pin and as wide as the spacing that wide metal asks of a wire
+on that layer (72 nm on M4 to M6, 18 nm on M3). Between two pins whose
+windows meet, a sliver of least width stays blocked, so that no other net's
+wire fits between them. The copy is made again whenever the tile's views
+change, and the sign-off configuration names it.
+
+4. Pins
 =======
 
-Every column pin is drawn on a free track, at least one pitch clear of the
-supply shapes on its layer within 1 um of the edge. The edges are listed
-below.
+Every column pin is drawn on a free track, at least two pitches clear of
+the supply shapes on its layer within 1 um of the edge, since the straps are
+wide metal. The edges are listed below.
 
 .. table::
 
@@ -120,12 +129,12 @@ below.
 Within a channel, ``fetch_valid[c]`` and each bit of ``fetch_word`` take the
 x and layer of the tile 0 input that they feed, so the intake, queue and issue
 registers of a bit share one column of the base, and ``fetch_credit[c]``
-follows the channel's last word bit. At the present tile 698 of the 820 pins
-lie exactly under their tile pin, and the rest within 0.273 um, where a supply
+follows the channel's last word bit. At the present tile 637 of the 820 pins
+lie exactly under their tile pin, and the rest within 0.48 um, where a supply
 strap or a credit pin takes the track. Pins on one layer keep two tracks apart,
 but on the side edges M4 pins take every track, as at the tile.
 
-4. Supply Grid
+5. Supply Grid
 ==============
 
 The grid is listed below by layer. The M5 and M7 pitches are stretched to a
@@ -139,10 +148,11 @@ the only place beside the tiles where the rails can climb.
    =======  =================  ===========  ===========  ============================================
    M1, M2   0.018              rows         0.54         rails in the base, channels and strips
    M5       0.120              0.072        5.328        pairs over the base, channels and strips
-   M6       0.288              0.096        5.40         in line with tile 0's M6 supply pins
-   M7       0.544              0.544        11.456       over the whole column, tiles and keep-outs
-   M8       1.600              2.400        8.00         over the whole column
-   M9       16 x 16 pads       VDD, VSS     50.0         2 x 9 pads, centred, nets alternating
+   M6       0.288              0.096        5.40         in line with every tile's M6 supply pins
+   M7       0.544              0.544        5.376        over the whole column, tiles and keep-outs
+   M8       1.600              1.000        5.20         over the whole column
+   M9       16 x 16 pads       VDD, VSS     50.0         2 x 9 pads of five 1.6 um fingers, centred,
+                                                         nets alternating
    =======  =================  ===========  ===========  ============================================
 
 The M7 straps reach the tiles' M6 supply pins through a grid of each tile
@@ -151,7 +161,7 @@ generator's default puts them 34 nm apart against the 45 nm that the rules
 allow. V7 and V8 cuts take 0.080 and 0.114 um. The pads are the column's only
 supply pins, and the static drop is fed at them.
 
-5. Placement
+6. Placement
 ============
 
 The cells that the floorplan places by hand are fixed before global
@@ -176,12 +186,136 @@ buffers. Global placement of the base is for wire length alone, because
 timing-driven placement resized and rebuffered the strip buffers. The base is
 then repaired at the slow corner.
 
-6. First Placement
+7. Scan
+=======
+
+7.1 Chains
+----------
+
+The base's 6,660 flip-flops are stitched after the first global placement,
+by location, into sixteen pieces of 416 or 417. Piece 2c runs from
+``scan_in[c]`` to tile 0's ``scan_up_in[c]``, and piece 2c+1 from tile 0's
+``scan_down_out[c]`` to ``scan_out[c]``, which keeps the port buffer of the
+RTL's tie. Each piece is turned so that its ends lie nearest the pins it
+joins. Every chain then passes the segments listed below, in shift order.
+
+.. table::
+
+   ==============================  ==================  ==========
+   Segment                         Flops               Clock
+   ==============================  ==================  ==========
+   base, from ``scan_in[c]``       416                 tclk0
+   tile 0 to 7, up                 148 or 149 each     pair's
+   tile 7 to 0, down               148 or 149 each     pair's
+   base, to ``scan_out[c]``        416 or 417          tclk0
+   chain                           3,200 to 3,217
+   ==============================  ==================  ==========
+
+The chains differ by 0.53%, all of it from the tile's segments of 148. The
+order takes the base in bands of eight rows from south to north, each band
+in turn east and west. The APB flip-flops form one run inside the first
+piece, so that no segment begins or ends on a register of ``pclk`` (the scan
+ports are timed against ``clk`` in func). A synchronizer's first stage is
+stitched right before its second, which shifts from the net on its own D
+input, so the first stage still feeds that stage alone and no chain ends on
+it. The chain definitions are traced from the final database and written
+beside the netlist, one segment a line, as the tile writes its own.
+
+7.2 Scan enable
+---------------
+
+The base's 6,763 scan enable pins (6,660 flip-flops and 103 clock gates) hang
+on a tree of three levels after the port buffer: BUFx4 leaves over a grid of
+4.32 um, BUFx8 branches over a grid of 17.28 um and one BUFx12 root. Tile 0's
+``scan_en_in`` and pair 0's select gate stay on the port buffer's net.
+
+8. Clock Tree
+=============
+
+8.1 Spine
+---------
+
+The tiles' clock is drawn by script and held, as listed below. The spine
+leaves the root mux, climbs the middle of the column over tile 0's clock pin
+and branches as an H-tree, so that the four pair muxes lie at equal distance
+from its centre.
+
+.. table::
+
+   ====================  ============  ==========================  ====================================
+   Cell                  Master        Place                       Drives
+   ====================  ============  ==========================  ====================================
+   spine root            BUFx16f       beside the root mux         the climb, 86 um up and 31 um east
+   spine climb           BUFx16f       channel below tile 1        the centre, 86 um up
+   spine centre          BUFx16f       channel below tile 3        both branches, 86 um down and up
+   lower, upper branch   BUFx12        channels below tiles 1, 5   two pair muxes, 43 um down and up
+   tile leaf (x8)        BUFx16f       beside its pair mux         its tile's ``clk``
+   ====================  ============  ==========================  ====================================
+
+The upper tile's leaf net crosses the lower tile on M7, and the router
+makes the lower one's as long. The tree builder builds the base's trees
+against the spine, counting the tile's insertion delay from its timing view,
+with a skew limit of 25 ps and no skew on purpose.
+
+8.2 Test clock lines
+--------------------
+
+``test_clk1`` to ``test_clk3`` run from the base's west edge to their pair
+muxes with a BUFx8 repeater in every second channel. In shift and capture
+the core and APB registers both take ``test_clk0``, and in shift each pair
+takes its test clock, so after the tree the APB tree and each test clock
+line get a row of BUFx2 at their root until they reach the core tree's
+time: the APB tree at its root, each line in front of its pair mux. The
+lines then arrive at the pair muxes when the spine does, less the test
+clock's port buffer, and the shift stagger of 1.25 ns stays as the tester
+gives it.
+
+9. Routing and Repair
+=====================
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the
+supply alone. Over each tile only M7 is free, and a blockage keeps signals
+off it above the keep-out. Timing is repaired after the tree, in the flow's
+mode, with the hold buffers HB1xp67 to HB4xp67 freed for that repair. After
+detailed routing, an ECO stage times the routed database in func, shift and
+capture at the slow and fast corners on extracted wires, repairs slew,
+setup and hold with a hold margin of 5 ps, routes the touched nets again
+and fills the rows with plain filler cells. The GDS is the final DEF
+streamed with the kit's cells and merged with the tile's GDS.
+
+10. Hand-off Views
 ==================
 
+``make column-views`` writes the views listed below into the column's views
+folder, with a README that names them and the tile views they rest on.
+
+.. table::
+
+   ==================================  ==================================================
+   View                                Content
+   ==================================  ==================================================
+   ``icu_column.gds``                  layout, merged with the tile's
+   ``icu_column.lef``                  abstract, with a window at each signal pin
+   ``icu_column.v``                    final netlist, scan inserted
+   ``icu_column.def``                  final database
+   ``icu_column.chains``               every chain in shift order, one segment a line
+   ``icu_column_CORNER.lib``           timing model of one corner, written with it alone
+   ``icu_column_CORNER.spef``          parasitics, slow, typical and fast
+   ``icu_column_MODE.sdc``             constraints of func, shift and capture
+   ==================================  ==================================================
+
+The Liberty views come from the constraints without ``set_driving_cell``.
+
+11. Results
+===========
+
+11.1 First placement
+--------------------
+
 The first placement of the column at 20 channels gave the figures below. It
-ran on the placed tile's abstract, with ideal clocks and the column
-constraints in the flow's mode, so the figures are estimates.
+ran on the placed tile's abstract, with the earlier channel of 30 rows,
+ideal clocks and the column constraints in the flow's mode, so the figures
+are estimates.
 
 .. table::
 
@@ -197,3 +331,59 @@ constraints in the flow's mode, so the figures are estimates.
    setup WNS, TNS at SS                +177 ps, 0
    hold WNS at SS, FF                  +16.6 ps, +1.0 ps
    ==================================  ==========
+
+11.2 Routed column
+------------------
+
+The routed column on the routed tile's views gave the figures below. The
+slacks are the ECO stage's, on extracted wires with the tile's timing views,
+and the clock arrivals come from the final database with extracted wires.
+
+.. table::
+
+   ==========================================  =======================
+   Figure                                      Value
+   ==========================================  =======================
+   die                                         84.888 x 428.76 um
+   cells, without taps and fill                33,010
+   cell area                                   4,724.9 um2
+   hold buffers                                3,459, 5.0% of the area
+   SLVT cells                                  1.4%
+   global route overflow                       0
+   detailed route violations                   0
+   setup WNS at SS, func, shift, capture       +67.4, +407.6, +407.6 ps
+   hold WNS at FF, func, shift, capture        +8.4, +10.0, +10.0 ps
+   base mean clock arrival, SS and FF          452.3, 236.4 ps
+   tile clock pins, spread at SS and FF        6.9, 8.5 ps (late)
+   chains                                      3,200 to 3,217 flops
+   ==========================================  =======================
+
+With the tiles' own insertion delay (94.2 ps at SS and 55.4 ps at FF, from
+the tile's views), their registers are clocked 24 ps ahead of the base's
+mean at SS and 13 ps behind it at FF.
+
+11.3 Sign-off
+-------------
+
+The whole sign-off run of the column in func, on the layout above, gave the
+figures below. It passed every check that applies but ``record``, since the
+column's figures are not yet in the recorded table.
+
+.. table::
+
+   ==========================================  =======================
+   Figure                                      Value
+   ==========================================  =======================
+   setup slack, worst mode and corner          +93.6 ps
+   hold slack, worst mode and corner           +9.7 ps
+   port register skew, clk at SS               3.9 ps of 50 ps
+   clock pin slew at TT                        25.6 ps of 60 ps
+   power, sustained run at TT                  37.55 mW
+   static drop, VDD and VSS                    1.68%, 1.49% of 1.9%
+   cell area                                   4,392.2 um2
+   wire length                                 235,460 um
+   ==========================================  =======================
+
+These figures rest on the tile's timing views. Flat timing across both
+levels is a check of its own.
+

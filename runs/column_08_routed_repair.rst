@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Column Run 08: Repair on the Routed Design
-=========================================
+==========================================
 
 1. Cause
 ========
