@@ -251,8 +251,11 @@ COLUMN_DEF       := $(COLUMN_BUILD)/icu_column.def
 COLUMN_GDS       := $(COLUMN_BUILD)/icu_column.gds
 COLUMN_IMAGE     := doc/images/column.png
 
-$(COLUMN_DEF): $(COLUMN_FINAL_DB)
-	cp $(COLUMN_RESULTS)/6_final.def $@
+# Written from the final database, since the stock final DEF leaves out the
+# M7 routing blockages over the keep-outs.
+$(COLUMN_DEF): $(COLUMN_FINAL_DB) flow/common/write_def.tcl
+	DB=$(COLUMN_FINAL_DB) DEF=$@ $(PNR_EXE) -exit -no_init flow/common/write_def.tcl \
+	    > $(COLUMN_BUILD)/def.log 2>&1 || { cat $(COLUMN_BUILD)/def.log; exit 1; }
 
 $(COLUMN_GDS): $(COLUMN_FINAL_DB) $(if $(TILE_GDS),$(TILE_COPY)/icu_tile.gds)
 	$(COLUMN_ORFS) gds
