@@ -69,7 +69,7 @@ rows, so that all eight tiles share one row parity in the column.
    core margin                        none
    area less the keep-out             2,676.6 um2
    utilization at placement           55.9%
-   utilization at the final database  57.8% (estimate)
+   utilization at the final database  58.4% (tile run 04)
    =================================  ================
 
 The synthesized cells fill 41.2% of the area less the keep-out, below the
@@ -149,7 +149,9 @@ The east edge is the tightest. With two tracks a pin on M4 it cannot hold
 24N pins from N = 16 on, and a tile tall enough for it (39.2 um at N = 20)
 would finish near 52%. One track a pin on M4 holds the pins of every N from
 12 to 20 with half the sites to spare. The placed tile at N = 20 has 1,451
-north and south sites, 995 west and 722 east.
+north and south sites, 995 west and 722 east. The routed tile, whose pins
+keep a pitch from the supply straps' wide-metal spacing, has 1,438, 994 and
+721 (tile run 03).
 
 3. Timing Budgets
 =================
