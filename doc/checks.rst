@@ -105,7 +105,8 @@ must end in a lockup latch, no down segment may hold one, no segment may
 end on the first stage of a synchronizer (a ``stage1`` register), and the
 shortest chain must be within 5% of the longest. The check writes each
 chain's length and inversions to ``build/checks/chains.txt`` for the shift
-simulation.
+simulation, which refuses to run when that file is missing or older than
+either netlist, so ``make check-chains`` comes first after a new layout.
 
 5. Scan Shift Simulation
 ========================
