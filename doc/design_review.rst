@@ -280,10 +280,16 @@ none.
        M6 tracks in line with the tile's. On the 8-row step the tiles' M6
        side pins lie up to 48 nm off the column's M6 tracks.
      - minor
-     - The column pins beside them move to the nearest free track, and the
-       channels stay at 30 rows (8.10 um), within 10 um (Floorplan and Grid,
+     - First, the column pins beside them moved to the nearest free track
+       with channels of 30 rows (8.10 um). Detailed routing then could not
+       reach the off-track M6 pins (column run 06), so the channels narrow to
+       22 rows (5.94 um), which makes the tile pitch 160 rows, five 32-row
+       steps, and puts every tile's M6 pins on the column's tracks. The
+       narrower channel still holds the pair muxes, the spine and the tile
+       leaf buffers, against the 8 um that DR-14 planned (Column: Floorplan and Grid,
        section Up the stack).
-     - ``make column-place``, channel check (channel widths and strips)
+     - ``make column-route`` (no router violation), channel check (channel
+       widths and strips)
    * - C-6
      - ``penable`` drove no cell of the column, and the slave dropped
        ``pready`` one cycle after raising it, whatever ``psel`` and
