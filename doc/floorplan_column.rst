@@ -335,55 +335,57 @@ are estimates.
 11.2 Routed column
 ------------------
 
-The routed column on the routed tile's views gave the figures below. The
-slacks are the ECO stage's, on extracted wires with the tile's timing views,
-and the clock arrivals come from the final database with extracted wires.
+The routed column of column run 11 (the layout of commit 0b319b6) gave the
+figures below. Cell figures are ``make check-cells LEVEL=column``'s, routing
+figures the flow's logs', and clock arrivals ``make flat-timing``'s, on the
+final netlists with extracted wires, each tile's under its instance.
 
 .. table::
 
-   ==========================================  =======================
+   ==========================================  =========================
    Figure                                      Value
-   ==========================================  =======================
+   ==========================================  =========================
    die                                         84.888 x 428.76 um
-   cells, without taps and fill                33,010
-   cell area                                   4,724.9 um2
-   hold buffers                                3,459, 5.0% of the area
-   SLVT cells                                  1.4%
+   cells, without taps, fill and tiles         32,596
+   cell area                                   4,657.6 um2
+   hold buffers                                3,459, 5.12% of the area
+   SLVT cells                                  0.90%
    global route overflow                       0
    detailed route violations                   0
-   setup WNS at SS, func, shift, capture       +67.4, +407.6, +407.6 ps
-   hold WNS at FF, func, shift, capture        +8.4, +10.0, +10.0 ps
-   base mean clock arrival, SS and FF          452.3, 236.4 ps
-   tile clock pins, spread at SS and FF        6.9, 8.5 ps (late)
+   wire length                                 241,276 um
+   base mean clock arrival, SS and FF          452.5, 236.4 ps
+   tile mean clock arrival, SS                 444.8 to 456.0 ps
+   tile mean clock arrival, FF                 256.7 to 267.2 ps
    chains                                      3,200 to 3,217 flops
-   ==========================================  =======================
+   ==========================================  =========================
 
-With the tiles' own insertion delay (94.2 ps at SS and 55.4 ps at FF, from
-the tile's views), their registers are clocked 24 ps ahead of the base's
-mean at SS and 13 ps behind it at FF.
+The tiles' registers are clocked within 8 ps of the base's mean at SS and
+20 to 31 ps after it at FF. The upper tile of each pair arrives about 10 ps
+after the lower one.
 
 11.3 Sign-off
 -------------
 
-The whole sign-off run of the column in func, on the layout above, gave the
-figures below. It passed every check that applies but ``record``, since the
-column's figures are not yet in the recorded table.
+The whole sign-off runs of the column in func and shift (column run 11, at
+commit fb0f8ac) both ended in SIGNOFF PASS, with the figures below.
 
 .. table::
 
    ==========================================  =======================
    Figure                                      Value
    ==========================================  =======================
-   setup slack, worst mode and corner          +93.6 ps
-   hold slack, worst mode and corner           +9.7 ps
-   port register skew, clk at SS               3.9 ps of 50 ps
-   clock pin slew at TT                        25.6 ps of 60 ps
-   power, sustained run at TT                  37.55 mW
-   static drop, VDD and VSS                    1.68%, 1.49% of 1.9%
-   cell area                                   4,392.2 um2
-   wire length                                 235,460 um
+   setup slack, worst mode and corner          +72.1 ps
+   hold slack, worst mode and corner           +7.8 ps
+   port register skew, clk at SS               3.6 ps of 50 ps
+   clock pin slew at TT                        27.1 ps of 60 ps
+   power, sustained run at TT                  82.95 mW
+   power, shift run at TT                      25.30 mW
+   static drop in func, VDD and VSS            1.395%, 1.312% of 1.9%
+   static drop in shift, VDD and VSS           0.439%, 0.430% of 1.9%
+   cell area                                   4,657.6 um2
+   wire length                                 241,277 um
    ==========================================  =======================
 
 These figures rest on the tile's timing views. Flat timing across both
-levels is a check of its own.
-
+levels, a check of its own, gave an inter-tile skew of 11.2 ps at SS and
+10.5 ps at FF, and hold between registers of +4.4 ps at FF.

@@ -145,7 +145,46 @@ clocks. Cell area excludes taps and fill.
      - 6 (M9.W.5)
      - 4,522.6
      - 556761e
+   * - `column 08 <column_08_routed_repair.rst>`_
+     - GDS
+     - +54.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,553.2
+     - 9a0373c
+   * - `column 09 <column_09_bump_pads.rst>`_
+     - SIGNOFF OPEN (record)
+     - +93.6
+     - 0
+     - +9.7
+     - 0
+     - 6, then 0
+     - 4,392.2
+     - 9a0373c
+   * - `column 10 <column_10_tile_power.rst>`_
+     - power and IR drop
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - see record
+     - 0b319b6
+   * - `column 11 <column_11_signoff.rst>`_
+     - SIGNOFF PASS, func and shift
+     - +72.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,657.6
+     - fb0f8ac
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
 with the bench's shift run and was recorded again (``runs/signoff.csv``).
+
+Column run 08's figures are the ECO stage's own, on its extraction; the
+others in the column rows from 09 on are the sign-off command's.
