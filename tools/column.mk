@@ -292,7 +292,10 @@ view_environment = VIEW_DIR=$(COLUMN_VIEWS) FINAL_DB=$(COLUMN_FINAL_DB) \
                    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
-$(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/column_views.tcl
+# The tile's views of every corner must be copied first; a new tile changes
+# the final database as well, which remakes these views.
+$(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/column_views.tcl \
+    | $(foreach corner,$(COLUMN_CORNERS),$(call tile_lib,$(corner)))
 	$(call view_environment,$*) VIEW_CORNER=$* VIEW_SDC=$(COLUMN_VIEW_SDC) ICU_MODE=func \
 	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_views.tcl \
 	    > $(COLUMN_VIEWS)/$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/$*.log; exit 1; }
