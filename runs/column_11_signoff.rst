@@ -102,7 +102,20 @@ expected to lose inside a block; it stays positive.
    PASS  M7 signal blockage over each of the 8 keep-outs
    SCAN PASS: 8 chains, 9667 cycles
 
-4. Unchecked
+4. Clean Rebuild
+================
+
+A clean clone of commit 9dcfef9, with its own empty build folder, ran
+``make tile-views`` and then ``make column-views``. The first attempt
+stopped at the column's typical view, since nothing copied the tile's
+typical view in a clean build; commit 9920f28 adds that prerequisite, and
+the rerun finished. Every hand-off view of both levels then equalled this
+run's byte for byte (netlists, DEF, LEF, Liberty, SPEF, SDC and chain
+definitions), the GDS of both levels equalled it in content by KLayout's
+layout comparison (their headers carry the date), and so did the column
+picture. The whole build took about 8 minutes of wall time.
+
+5. Unchecked
 ============
 
 The flat run times func and capture; shift is judged by each level's
