@@ -283,6 +283,10 @@ setup and hold with a hold margin of 5 ps, routes the touched nets again
 and fills the rows with plain filler cells. The GDS is the final DEF
 streamed with the kit's cells and merged with the tile's GDS.
 
+Fill at both levels is filler cells alone. The kit's platform defines no
+metal density fill, and the sign-off DRC deck (258 rules in column run 11)
+found no marker at either level without it.
+
 10. Hand-off Views
 ==================
 
