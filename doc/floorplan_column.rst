@@ -151,7 +151,7 @@ the only place beside the tiles where the rails can climb.
    M6       0.288              0.096        5.40         in line with every tile's M6 supply pins
    M7       0.544              0.544        5.376        over the whole column, tiles and keep-outs
    M8       1.600              1.000        5.20         over the whole column
-   M9       16 x 16 pads       VDD, VSS     50.0         2 x 9 pads of five 1.6 um fingers, centred,
+   M9       12 x 16 pads       VDD, VSS     50.0         2 x 9 pads of five 1.6 um fingers, centred,
                                                          nets alternating
    =======  =================  ===========  ===========  ============================================
 

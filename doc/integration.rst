@@ -38,18 +38,19 @@ the netlist, the SPEF and the SDC of those modes.
 2. Placement
 ============
 
-Each hemisphere takes one column. The outline is 84.888 x 441.72 um, long
-north-south, at the first placement with 20 channels, and the LEF gives the
-final size. The fetch unit is placed south of the column, the slices of each
-tile beside that tile on the west and east, and the APB and test connections
-reach the west edge of the base. Tile k lies at (5.184, 84.24 + 45.36k) um from
-the column's origin and is 74.52 x 37.26 um.
+Each hemisphere takes one column. The outline is 84.888 x 428.76 um, long
+north-south, as the LEF gives it. The fetch unit is placed south of the
+column, the slices of each tile beside that tile on the west and east, and the
+APB and test connections reach the west edge of the base. Tile k lies at
+(5.184, 86.40 + 43.20k) um from the column's origin and is 74.52 x 37.26 um.
 
-The column's 18 M9 bump pads are 16 um square and must fall on the chip's bump
-grid. Their centres lie at x = 17.444 and 67.444 um and at y = 20.86 + 50j um
-(j = 0 to 8) from the column's origin. The pad at (17.444, 20.86) is VDD, and
-the nets alternate in both directions. The column's origin therefore lies
-17.444 um west and 20.86 um south of a VDD bump.
+The column's 18 M9 bump pads are 12 um wide and 16 um tall, each drawn as
+five fingers of 1.6 um with 1 um between them, within the M9 width limit, and
+must fall on the chip's bump grid. Their centres lie at x = 17.444 and
+67.444 um and at y = 14.38 + 50j um (j = 0 to 8) from the column's origin.
+The pad at (17.444, 14.38) is VDD, and the nets alternate in both directions.
+The column's origin therefore lies 17.444 um west and 14.38 um south of a VDD
+bump.
 
 The column has 20 channels and issues up to 20 instructions per cycle. The
 ports whose width follows the channel count are listed below.
@@ -171,12 +172,12 @@ drop of the package and the chip's bumps is outside its share.
 Each tile keeps out 10 x 10 um at its northeast corner for a supply droop
 monitor. The area is free of cells and of routing on M1 to M7, except the
 column's M7 to M9 supply straps, which cross it and can supply the monitor. The
-LEF gives the eight areas. At the first placement with 20 channels the lower
-left corner of tile k's area lies at (69.704, 111.50 + 45.36k) um from the
-column's origin.
+LEF gives the eight areas. In the final layout the lower left corner of tile
+k's area lies at (69.704, 113.66 + 43.20k) um from the column's origin.
 
 10. Status
 ==========
 
-The column is not signed off until its sign-off run passes at both levels. For
-what has passed and what is open, see the README's results table.
+Both levels are signed off in func and in the shift variant (the README's
+status and results table name the runs). The hand-off views are those of
+``make tile-views`` and ``make column-views``.

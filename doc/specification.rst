@@ -385,8 +385,8 @@ placement. The outline is therefore sized from the measured growth, and the
 48% rule is dropped. Under that rule the same growth would finish near 67%.
 
 The tile figures at N = 20 are listed below. They come from ``make
-tile-place`` at commit 61d4dc1, except the final utilization, which is an
-estimate.
+tile-place`` at commit 61d4dc1, except the final utilization, which
+``make check-floorplan-final`` measured on the final tile (tile run 04).
 
 .. table::
 
@@ -402,7 +402,7 @@ estimate.
    rows and sites                              138 x 1,380
    area less the keep-out                      2,676.6 um2
    utilization at placement                    55.9%
-   utilization at the final database           about 57.8%
+   utilization at the final database           58.4%
    setup WNS and TNS at SS, before the tree    +245.5 ps, 0
    hold WNS at FF                              +2.0 ps
    ==========================================  ===============================
@@ -433,28 +433,29 @@ the column are listed below from south to north.
    ===============  ==========  =============  ===================================================
    Region           Rows        Height (um)    Contents
    ===============  ==========  =============  ===================================================
-   base             282         76.14          intake on the south, issue registers on the north,
+   base             298         80.46          intake on the south, issue registers on the north,
                                                APB and clock multiplexers on the west
-   channel (x8)     30 each     8.10 each      below each tile, pair multiplexers
+   channel (x8)     22 each     5.94 each      below each tile, pair multiplexers, clock spine
    tile (x8)        138 each    37.26 each     one tile, with a strip on each side
    top margin       10          2.70           chain turns
-   column           1,636       441.72         84.888 um wide
+   column           1,588       428.76         84.888 um wide
    ===============  ==========  =============  ===================================================
 
 The column is the tile width plus two side strips of 96 sites (5.184 um). Tile
 halos are 0.486 um across and 0.27 um up and down, which leaves 87 sites of row
 in each strip, room for 16 of the smallest buffers per row. The strips hold one
 buffer per ``ctrl_*`` port, 480 on each side of a tile and 7,680 in all.
-Channels are 8.10 um, within the 10 um allowed. Each region is a whole number
+Channels are 5.94 um, within the 10 um allowed. Each region is a whole number
 of rows.
 
 The base is sized for 58% at the final database from the column synthesis at
 N = 20 (15,089 cells, 6,660 flip-flops, 2,733 um2), as derived in Floorplan and
-Grid (section Base). It is 76.14 um tall against the plan's 50 um, because the
-column is narrower than planned. The 138-row tile is not on the 32-row step
-that keeps the column's M4 and M6 tracks in line with the tile's, so the stack
-uses the 8-row step and the tiles' M6 side pins lie up to 48 nm off the
-column's M6 tracks (Floorplan and Grid, section Up the stack).
+Grid (section Base). It is 80.46 um tall against the plan's 50 um, because the
+column is narrower than planned, and ends where tile 0 falls on the 32-row
+step that keeps the column's M4 and M6 tracks in line with the tile's. The
+channels of 22 rows make the tile pitch five such steps, so every tile's M6
+side pins lie on the column's tracks (Floorplan and Grid, section Up the
+stack).
 
 The first column placement (``make column-place`` at commit 0773b5b) gave a
 setup WNS of +177 ps at SS with ideal clocks. It ran on an abstract of the
