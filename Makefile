@@ -142,4 +142,5 @@ signoff:
 	$(MAKE) tile-signoff-shift
 	$(MAKE) column-signoff
 	$(MAKE) column-signoff-shift
+	$(MAKE) check-floorplan-final
 	$(MAKE) checks
