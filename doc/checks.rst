@@ -62,8 +62,9 @@ that made the DEF, which report how many buffers each repair inserted. A
 later repair can remove some of them but add none under that name, so the
 check cannot run when more cells carry the name than the logs report, or
 when the logs report hold buffers and no cell carries the name. It also
-cannot run when a log is newer than the DEF, since a stage that was run
-again no longer describes it. Only the base flow and the ECO variant are
+cannot run when a stage's log is newer than the DEF, since a stage that was
+run again no longer describes it; the GDS merge, which writes no database,
+is left out of that test. Only the base flow and the ECO variant are
 read, not trial variants. Hold buffers inserted by hand in an ECO must
 follow the same naming.
 

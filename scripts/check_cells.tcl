@@ -36,8 +36,11 @@ proc read_inputs {} {
 proc logged_hold_buffers {} {
     set files [glob -nocomplain {*}$::env(CELLS_LOGS)]
     if {![llength $files]} { error "no flow log matches $::env(CELLS_LOGS)" }
-    # A stage rerun after the DEF was written no longer describes it.
-    set newer [lmap path $files { expr {[file mtime $path] > [file mtime $::env(CELLS_DEF)] ? [file tail $path] : [continue]} }]
+    # A stage rerun after the DEF was written no longer describes it. The
+    # GDS merge writes no database and may follow the DEF, so its log is
+    # left out of that test.
+    set stages_only [lsearch -all -inline -not -glob $files *_merge.log]
+    set newer [lmap path $stages_only { expr {[file mtime $path] > [file mtime $::env(CELLS_DEF)] ? [file tail $path] : [continue]} }]
     if {[llength $newer]} { error "the flow's logs [join $newer {, }] are newer than $::env(CELLS_DEF)" }
 
     set total 0
