@@ -142,5 +142,6 @@ signoff:
 	$(MAKE) tile-signoff-shift
 	$(MAKE) column-signoff
 	$(MAKE) column-signoff-shift
+	$(MAKE) column-views
 	$(MAKE) check-floorplan-final
 	$(MAKE) checks
