@@ -181,6 +181,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,657.6
      - fb0f8ac
+   * - `sign-off 01 <signoff_01_clean_build.rst>`_, both levels
+     - SIGNOFF PASS, all four; checks after two fixes
+     - +72.1 (column), +33.4 (tile)
+     - 0
+     - +7.8 (column), +7.7 (tile)
+     - 0
+     - 0
+     - 4,657.6 (column), 1,549.7 (tile)
+     - 040f2b9, c53c7c9
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
