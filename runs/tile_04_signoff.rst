@@ -53,6 +53,11 @@ area that the keep-out leaves, a hold-buffer share of 4.86%, an SLVT share of
 0.00% and 16 scan segments of 148 or 149 flip-flops, traced and matching
 their definitions.
 
+The sign-off was repeated at commit 9c6cb35 after the testbench changed.
+Func kept every figure; the shift variant's power fell to 2.485 mW with the
+bench's shift run, and its static drop to 0.085% on VDD and 0.086% on VSS
+(0.60 mV), which ``runs/signoff.csv`` and the IR maps hold.
+
 3. Unchecked
 ============
 
