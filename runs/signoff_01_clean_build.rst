@@ -48,3 +48,24 @@ SLVT 0.00% and 0.90%, keep-outs clean, widest channel 5.94 um, chains of
 3,200 to 3,217 flops, the shift simulation without mismatch, inter-tile
 skew 11.2 ps at SS and 10.5 ps at FF, and the eight IR maps equal to the
 committed pictures.
+
+3. Repeat at the Final Commit
+=============================
+
+``make signoff`` ran once more on a fresh clone of commit c53c7c9. To save
+time, the column's shift variant was started by hand
+(``make column-signoff-shift``) beside the column's func run, and the whole
+target was stopped once func had passed, before it would have run shift a
+second time into the same folder; ``make column-views``,
+``make check-floorplan-final`` and ``make checks`` then finished the
+sequence in that build. Every step passed, with the figures above and the
+eight IR maps equal to the committed ones.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile-func: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tile-shift: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS column-func: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS column-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SCAN PASS: 8 chains, 9667 cycles
+   PASS  fast func inter-tile clock skew 10.5 ps (adjacent tiles 10.3 ps), at most 20.0 ps
