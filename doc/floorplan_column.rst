@@ -9,6 +9,12 @@ new column without edits. The rules and the figures below are those the
 floorplan scripts apply. Figures for the present tile (74.52 x 37.26 um, 20
 channels) rest on the routed tile's hand-off views.
 
+The routed column is shown below with its tiles, channels, strips and clock
+wires (``make column-image``).
+
+.. image:: images/column.png
+   :alt: Routed ICU column, tiles over the base
+
 1. Outline
 ==========
 
@@ -95,6 +101,15 @@ straps cross it and can feed the monitor.
 
 3. Tile Abstract
 ================
+
+The routed tile is shown below at 0.125 um a pixel, with its cells, its pins,
+the droop monitor's keep-out in the north-east corner and the wires of its
+clock tree. Signal routing and the supply grid are hidden. ``make tile-image``
+draws it from the tile's final database.
+
+.. image:: images/tile.png
+   :alt: Routed superlane tile, cells and clock tree
+
 
 The tile's abstract blocks each of M1 to M6 over the whole tile, its pins
 included. The column uses a copy with a window cut around each signal pin,
