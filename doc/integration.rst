@@ -2,182 +2,850 @@
 ICU Column: Integration Notes
 ================================
 
-The ICU column is a hard block with no macros inside other than its eight
-copies of the superlane tile. It connects to the fetch unit on its south edge,
-to the functional slices on its west and east edges, and to the chip's APB and
-test logic on the west edge of its base. The chip places two columns, one per
-hemisphere, and supplies their power through bumps on M9. The ports and their
-behaviour are defined in the interface specification, and the structure and
-timing in the specification.
+The ICU column is a hard block that the chip places twice, once in each
+hemisphere. It holds the base and eight copies of the superlane tile
+(``icu_tile``), and no other macro. The fetch unit connects on its south
+edge, the functional slices on its west and east edges beside each tile, and
+the chip's APB and test logic on the west edge of its base. Power enters
+through bump pads on M9. The behaviour of the ports is defined in the
+interface specification, and the structure and timing in the specification.
 
-1. Hand-off Views
-=================
+The views for the chip will come from the coming release run. Until that run
+is recorded, the figures here are those of the latest run records (tile run
+04, column run 11 and sign-off run 01), and none of them is a released
+figure.
 
-The Makefile builds the views below for each level from a clean checkout. The
-chip needs the column's views. The tile's views are handed over with them for
-the flat timing and the IR maps.
+1. Outline and Placement
+========================
 
-.. table::
-
-   ====================  ===============================  ===============================
-   View                  Tile                             Column
-   ====================  ===============================  ===============================
-   GDS                   ``icu_tile``                     ``icu_column``, tiles merged
-   LEF                   outline, pins, obstructions      outline, pins, obstructions
-   Liberty               SS, TT and FF                    SS, TT and FF
-   netlist               scan-inserted, routed            scan-inserted, routed
-   SPEF                  one per corner                   one per corner
-   SDC                   func, shift, capture             func, shift, capture
-   chain definitions     up and down segments             eight chains, scan_in to scan_out
-   IR maps               func and shift                   func and shift
-   ====================  ===============================  ===============================
-
-The column's Liberty models its ports in func. Shift and capture are timed from
-the netlist, the SPEF and the SDC of those modes.
-
-2. Placement
-============
-
-Each hemisphere takes one column. The outline is 84.888 x 428.76 um, long
-north-south, as the LEF gives it. The fetch unit is placed south of the
-column, the slices of each tile beside that tile on the west and east, and the
-APB and test connections reach the west edge of the base. Tile k lies at
-(5.184, 86.40 + 43.20k) um from the column's origin and is 74.52 x 37.26 um.
-
-The column's 18 M9 bump pads are 12 um wide and 16 um tall, each drawn as
-five fingers of 1.6 um with 1 um between them, within the M9 width limit, and
-must fall on the chip's bump grid. Their centres lie at x = 17.444 and
-67.444 um and at y = 14.38 + 50j um (j = 0 to 8) from the column's origin.
-The pad at (17.444, 14.38) is VDD, and the nets alternate in both directions.
-The column's origin therefore lies 17.444 um west and 14.38 um south of a VDD
-bump.
-
-The column has 20 channels and issues up to 20 instructions per cycle. The
-ports whose width follows the channel count are listed below.
+The outline is 84.888 x 428.76 um, long north to south. Places in this
+document are in um from the column's origin, its southwest corner, as in the
+LEF and DEF. The regions are listed below from south to north.
 
 .. table::
 
-   ==================================  ========================  ==========================
-   Port                                Width                     Edge
-   ==================================  ========================  ==========================
-   ``fetch_valid``, ``fetch_credit``   20                        south of the base
-   ``fetch_word``                      800                       south of the base
-   ``ctrl_west``                       3,840, 480 per tile       west, beside each tile
-   ``ctrl_east``                       3,840, 480 per tile       east, beside each tile
-   ==================================  ========================  ==========================
+   ====================  =================================  =================================================
+   Region                y (um)                             Contents
+   ====================  =================================  =================================================
+   base                  0 to 80.46                         base logic, root and APB clock multiplexers
+   channel below tile k  80.46 + 43.20k to 86.40 + 43.20k   pair multiplexers, clock spine, tile leaf buffers
+   tile k (k = 0 to 7)   86.40 + 43.20k to 123.66 + 43.20k  tile from x = 5.184 to 79.704, a side strip on
+                                                            each side
+   top margin            426.06 to 428.76                   chain turns above tile 7
+   ====================  =================================  =================================================
 
-Tile k drives ``ctrl_west[480k +: 480]`` and ``ctrl_east[480k +: 480]``. Each
-control pin lies on M4 or M6 at the height of the tile pin that drives it, or
-on the nearest free M6 track. The M4 pins can sit on adjacent tracks
-(0.048 um), so the slice wiring must meet each pin on its own track. Each fetch
-pin lies at the x of the tile 0 input that it feeds where the track is free.
+Each tile is 74.52 x 37.26 um, placed in R0, and the channels are 5.94 um.
+The fetch unit is placed south of the column, the slices of tile k beside
+tile k on the west and east, and the chip's APB bridge and test controller
+reach the west edge of the base. The column's LEF blocks each layer that the
+column uses over the whole outline, with a window at each signal pin, so the
+chip routes no signal over the column.
 
-3. Clocks
-=========
+The column's origin lies 17.444 um west and 14.38 um south of a VDD bump of
+the chip's 50 um grid (section 6.2). Mirroring the column east to west swaps
+the nets of its pads on that grid, while mirroring it north to south does
+not.
 
-The chip provides the clocks listed below. ``clk`` and ``pclk`` are asynchronous
-to each other. The four test clocks come from one source with a fixed phase.
+2. Pins
+=======
+
+2.1 Edges
+---------
+
+Each signal pin lies on the south or west edge of the base, or on a side
+edge beside a tile, as listed below. Pins on one layer keep at least two
+tracks apart, except the side pins on M4, which may take every track.
 
 .. table::
 
-   ===============  ===========  ===========  ========================
-   Port             Frequency    Rise (ns)    Used in
-   ===============  ===========  ===========  ========================
-   ``clk``          1.0 GHz      0            func
-   ``pclk``         100 MHz      any          func
-   ``test_clk0``    200 MHz      0            shift (group 0), capture
-   ``test_clk1``    200 MHz      1.25         shift (group 1)
-   ``test_clk2``    200 MHz      2.5          shift (group 2)
-   ``test_clk3``    200 MHz      3.75         shift (group 3)
-   ===============  ===========  ===========  ========================
+   ===================  ======  ======================================================================
+   Edge                 Layers  Ports
+   ===================  ======  ======================================================================
+   south of the base    M3, M5  ``clk``, ``rst_n``, ``fetch_valid``, ``fetch_word``, ``fetch_credit``,
+                                ``sync_notify``, ``sync_ready``
+   west of the base     M4, M6  APB ports, ``test_mode``, ``scan_en``, ``test_clk0`` to ``test_clk3``,
+                                ``scan_in``, ``scan_out``
+   west, beside tile k  M4, M6  ``ctrl_west[480k +: 480]``
+   east, beside tile k  M4, M6  ``ctrl_east[480k +: 480]``, below the keep-out
+   ===================  ======  ======================================================================
 
-The test clocks have a 50% duty cycle. ``scan_en`` must change only while all
-four test clocks are stopped low, and ``test_mode`` only while all clocks are
-stopped low, because both select clock multiplexers inside the column.
+Budgets are the delays outside the column, as maximum and minimum in ps,
+counted from the mean clock arrival of the column's registers (section 3.3).
+A minimum of 0 ps lets an input change at that edge and an output change
+just after it. The constraints take a BUFx4 driving each input, a BUFx8
+driving each clock pin and 4 fF on each output. The tables give the budgets
+in func. In shift and capture each data port has 2,000 ps outside each way,
+40% of the 5 ns test cycle, against ``tclk0``, so the tester drives each
+input within 2,000 ps after the edge and strobes each output in the last
+2,000 ps before the next one. The slice controls in shift are the exception
+(section 2.4).
 
-4. Resets
-=========
+2.2 South edge
+--------------
 
-``rst_n`` and ``presetn`` are active low and may be asserted asynchronously.
-``rst_n`` must be held for at least 16 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles, with the clocks running, because every register resets
-synchronously. Either reset can be applied alone. Both resets are applied after
-a return from test mode to func.
+The south edge carries the ports below, from west to east.
 
-The column returns four initial credits per channel after it leaves reset. The
-fetch unit must leave its own reset within the window given in the interface
-specification (section Initial credits after reset), which admits a fetch unit
-whose reset synchronizer resolves up to two cycles after the column's.
+.. table::
 
-5. Sync Notification
-====================
+   =================  ======================  =======================================
+   Ports              x (um)                  Budget in func (ps)
+   =================  ======================  =======================================
+   ``clk``            west end                clock
+   ``rst_n``          beside ``clk``          asynchronous, 1,000 to its synchronizer
+   channels 0 to 9    5.80 to 36.5            inputs 450 / 0, credits 450 / 0
+   ``sync_notify``    about 36.6              550 / 0
+   ``sync_ready``     beside ``sync_notify``  450 / 0
+   channels 10 to 19  38.35 to 69.2           inputs 450 / 0, credits 450 / 0
+   =================  ======================  =======================================
+
+Channel c takes ``fetch_valid[c]``, then ``fetch_word[40c]`` to
+``fetch_word[40c+39]``, then ``fetch_credit[c]``. Each valid and word pin
+takes the x of the tile 0 input that it feeds, so the intake, queue and
+issue registers of a bit share one column of the base, and the credit pin
+follows the channel's last word bit. The sync pins sit under tile 0's clock
+pin, between the west-bound and east-bound channels. In the final layout 637
+of the 820 valid and word pins lie exactly under their tile pin, and the
+rest within 0.48 um, where a supply strap or a credit pin takes the track
+(Floorplan and Grid, section Pins). The span of each channel is listed below
+at tile 0's south edge and at the column's.
+
+.. table::
+
+   =======  ================  ====================
+   Channel  Tile x (um)       Column x (um), about
+   =======  ================  ====================
+   0        0.621 to 3.420    5.80 to 8.60
+   1        3.501 to 6.669    8.69 to 11.85
+   2        6.741 to 9.549    11.93 to 14.73
+   3        9.621 to 12.861   14.80 to 18.05
+   4        12.876 to 15.741  18.06 to 20.93
+   5        15.756 to 18.981  20.94 to 24.17
+   6        19.068 to 22.236  24.25 to 27.42
+   7        22.332 to 25.116  27.52 to 30.30
+   8        25.212 to 28.413  30.40 to 33.60
+   9        28.485 to 31.308  33.67 to 36.49
+   10       33.165 to 35.973  38.35 to 41.16
+   11       36.045 to 39.228  41.23 to 44.41
+   12       39.324 to 42.108  44.51 to 47.29
+   13       42.204 to 45.405  47.39 to 50.59
+   14       45.468 to 48.285  50.65 to 53.47
+   15       48.357 to 51.564  53.54 to 56.75
+   16       51.660 to 54.828  56.84 to 60.01
+   17       54.909 to 57.708  60.09 to 62.89
+   18       57.789 to 61.020  62.97 to 66.20
+   19       61.029 to 63.900  66.21 to 69.08
+   =======  ================  ====================
+
+2.3 West edge of the base
+-------------------------
+
+The west edge of the base carries 105 ports, spread evenly from y = 0.54 to
+79.92 um, about 0.76 um apart, on M4 and M6. They are listed below from
+south to north, with their places to about 0.5 um. The LEF gives the place
+of each pin.
+
+.. table::
+
+   ==================================  =============  =======================================
+   Ports                               y (um), about  Budget in func (ps)
+   ==================================  =============  =======================================
+   ``pclk``                            0.9            clock
+   ``presetn``                         1.7            asynchronous, 1,000 to its synchronizer
+   ``psel``, ``penable``, ``pwrite``   2.4 to 4.0     5,000 / 0 against ``pclk``
+   ``paddr[0]`` to ``paddr[11]``       4.7 to 13.0    5,000 / 0 against ``pclk``
+   ``pwdata[0]`` to ``pwdata[31]``     13.8 to 37.2   5,000 / 0 against ``pclk``
+   ``prdata[0]`` to ``prdata[31]``     38.0 to 61.4   5,000 / 0 against ``pclk``
+   ``pready``, ``pslverr``             62.1 to 62.9   5,000 / 0 against ``pclk``
+   ``test_mode``, ``scan_en``          63.7 to 64.4   static (section 5.2)
+   ``test_clk0`` to ``test_clk3``      65.2 to 67.4   clocks
+   ``scan_in[0]`` to ``scan_in[7]``    68.2 to 73.5   500 / 0 against ``clk``
+   ``scan_out[0]`` to ``scan_out[7]``  74.2 to 79.5   500 / 0 against ``clk``
+   ==================================  =============  =======================================
+
+The scan ports idle in func and take half the core cycle there.
+
+2.4 Slice controls
+------------------
+
+Tile k drives ``ctrl_west[480k +: 480]`` and ``ctrl_east[480k +: 480]``.
+Each column pin lies on M4 or M6 at the height of the tile pin that drives
+it, or on the nearest free track, with one strip buffer between them, so the
+bits rise in order from the south. M4 pins can sit on adjacent tracks 0.048
+um apart, so the slice wiring must meet each pin on its track. The spans
+beside tile k are listed below.
+
+.. table::
+
+   ====  =====================================  ===================================  ===================
+   Side  Bits beside tile k                     y (um)                               Budget in func (ps)
+   ====  =====================================  ===================================  ===================
+   west  ``ctrl_west[480k]`` to ``[480k+479]``  86.988 + 43.20k to 123.036 + 43.20k  400 / 0
+   east  ``ctrl_east[480k]`` to ``[480k+479]``  86.940 + 43.20k to 113.052 + 43.20k  400 / 0
+   ====  =====================================  ===================================  ===================
+
+In shift the controls of tile k are timed against the test clock of its
+group, ``tclk(k/2)``, and in capture against ``tclk0``, with the budgets of
+section 2.1.
+
+Slice j of a side takes bits 48j to 48j+47 of its tile's 480, and its kind
+is j mod 4 (Interface Specification, section Slice kinds). The heights of
+each slice's bits from the tile's origin are listed below. In the column
+they lie 86.40 + 43.20k um higher.
+
+.. table::
+
+   =======  ==========  ================  ================
+   Slice j  Bits        West y (um)       East y (um)
+   =======  ==========  ================  ================
+   0        0 to 47     0.588 to 4.112    0.540 to 3.132
+   1        48 to 95    4.188 to 7.788    3.216 to 5.648
+   2        96 to 143   7.836 to 11.340   5.724 to 8.364
+   3        144 to 191  11.436 to 14.940  8.460 to 10.896
+   4        192 to 239  15.036 to 18.636  10.956 to 13.644
+   5        240 to 287  18.732 to 22.188  13.692 to 16.188
+   6        288 to 335  22.284 to 25.788  16.208 to 18.896
+   7        336 to 383  25.872 to 29.532  18.924 to 21.420
+   8        384 to 431  29.584 to 33.084  21.456 to 24.156
+   9        432 to 479  33.180 to 36.636  24.204 to 26.652
+   =======  ==========  ================  ================
+
+2.5 Tile pins
+-------------
+
+The chip does not connect the tile, whose views come with the column's for
+flat timing and the IR maps. The tile's pins are listed below as its LEF
+places them (tile run 04), with x for north and south pins and y for side
+pins. North and south pins use every second M3 and M5 track, and bit i of
+``in_*`` and ``out_*`` lies at the same x on both edges. The span of each
+channel is given in section 2.2.
+
+.. table::
+
+   ==============================================  =====  ==================  ==================
+   Ports                                           Edges  Place (um)          Layers
+   ==============================================  =====  ==================  ==================
+   ``in_*`` and ``out_*`` of channels 0 to 9       S, N   x 0.621 to 31.308   M3, M5
+   ``clk``                                         S      x 31.365            M3
+   ``rst_in``, ``rst_out``                         S, N   x 31.437            M3
+   ``scan_en_in``, ``scan_en_out``                 S, N   x 31.509            M3
+   ``test_mode_in``, ``test_mode_out``             S, N   x 31.596            M5
+   ``scan_up_in``, ``scan_up_out`` [0] to [7]      S, N   x 31.653 to 32.157  M3
+   ``scan_down_out``, ``scan_down_in`` [0] to [7]  S, N   x 32.229 to 33.093  M3, M5
+   ``in_*`` and ``out_*`` of channels 10 to 19     S, N   x 33.165 to 63.900  M3, M5
+   ``ctrl_west[0]`` to ``[479]``                   W      y 0.588 to 36.636   M4 (362), M6 (118)
+   ``ctrl_east[0]`` to ``[479]``                   E      y 0.540 to 26.652   M4 (365), M6 (115)
+   ==============================================  =====  ==================  ==================
+
+North pins stay west of the keep-out and east pins below it. The tile's
+budgets, counted from the tile's mean register clock, are listed below as
+maximum and minimum in ps. They are derived in Budgets and Sizes (section
+Timing Budgets).
+
+.. table::
+
+   ===========================================================  =========  ==============  ===========
+   Ports                                                        Func       Shift           Capture
+   ===========================================================  =========  ==============  ===========
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570 / 0    4,570 / 0       4,570 / 0
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500 / -20  4,500 / -20     4,500 / -20
+   ``scan_up_in``                                               770 / 0    3,070 / 0       3,070 / 0
+   ``scan_up_out``                                              300 / -20  2,000 / -1,270  2,000 / -20
+   ``ctrl_west``, ``ctrl_east``                                 460 / -10  2,060 / -10     2,060 / -10
+   ===========================================================  =========  ==============  ===========
+
+A negative minimum is the time for which the tile holds the bit after the
+edge. ``scan_en_in`` and ``test_mode_in`` are held by case analysis in each
+sign-off mode. The tile's constraints take a BUFx2 driving each input, a
+BUFx8 driving ``clk``, 3 fF on each north and south output and 2 fF on each
+control.
+
+2.6 Sync notification
+---------------------
 
 Each column drives ``sync_ready`` when all its channels are parked at a SYNC
 with their next word at hand. The chip forms the AND of ``sync_ready`` over
 every unit that takes part in the sync and drives ``sync_notify`` to both
 columns, which must sample it at the same ``clk`` edge. That logic and its
-wiring are the chip's. ``sync_notify`` is a single-cycle pulse. A notification
-while a release is pending is ignored and sets a sticky overrun bit, so the
-chip must not notify again until it has seen ``sync_ready`` fall and rise
-again. The timing of the release is given in the interface specification
-(section Sync park and release).
+wiring are the chip's. ``sync_notify`` is a single-cycle pulse. A
+notification while a release is pending is ignored and sets a sticky overrun
+bit, so the chip must not notify again until it has seen ``sync_ready`` fall
+and rise again. The timing of the release is given in the interface
+specification (section Sync park and release).
 
-6. APB
-======
+2.7 APB
+-------
 
-Each column is an APB3 slave on ``pclk`` with a 12-bit byte address and 32-bit
-data, selected by its own ``psel`` from the chip's APB bridge. Local registers
-answer with no wait state, and registers on the core side add wait states.
-Errors end with ``pslverr``. Once raised, ``pready`` stays high with ``prdata``
-and ``pslverr`` until the edge at which ``psel`` and ``penable`` are sampled high
-with it (Interface Specification, section Transfers). The register map is in the interface specification
-(section Register map).
+Each column is an APB3 slave on ``pclk`` with a 12-bit byte address and
+32-bit data, selected by a ``psel`` of its own from the chip's APB bridge.
+Local registers answer with no wait state, and registers on the core side
+add wait states. A transfer to a core register ends within twelve ``pclk``
+cycles when ``clk`` runs at least four times faster than ``pclk``. Errors
+end with ``pslverr``. Once raised, ``pready`` stays high with ``prdata`` and
+``pslverr`` until the edge at which ``psel`` and ``penable`` are sampled
+high with it (Interface Specification, section Transfers). The register map
+is in the interface specification (section Register map).
 
-7. Scan
-=======
+3. Clocks
+=========
 
-The scan ports are on the west edge of the base and are listed below.
+3.1 Clocks in each mode
+-----------------------
+
+The chip provides the clocks listed below, each with a 50% duty cycle.
+``clk`` and ``pclk`` are asynchronous to each other, and the four test
+clocks come from one source at fixed phases. A clock that a mode does not
+use is stopped low.
 
 .. table::
 
-   ======================  =======  ==================================================
-   Port                    Dir      Use
-   ======================  =======  ==================================================
-   ``test_mode``           in       1 in shift and capture
-   ``scan_en``             in       1 in shift, 0 in capture
-   ``test_clk0..3``        in       shift clocks of the four groups
-   ``scan_in[7:0]``        in       chain inputs
-   ``scan_out[7:0]``       out      chain outputs
-   ======================  =======  ==================================================
+   =============  =====  ===========  =========  =====================  ===================  ================
+   Port           Clock  Period (ns)  Rise (ns)  Func                   Shift                Capture
+   =============  =====  ===========  =========  =====================  ===================  ================
+   ``clk``        clk    1.0          0          base core, every tile  stopped              stopped
+   ``pclk``       pclk   10.0         any        APB register file      stopped              stopped
+   ``test_clk0``  tclk0  5.0          0          stopped                base, tiles 0 and 1  base, every tile
+   ``test_clk1``  tclk1  5.0          1.25       stopped                tiles 2 and 3        no register
+   ``test_clk2``  tclk2  5.0          2.5        stopped                tiles 4 and 5        no register
+   ``test_clk3``  tclk3  5.0          3.75       stopped                tiles 6 and 7        no register
+   =============  =====  ===========  =========  =====================  ===================  ================
 
-Each shift-clock group holds two adjacent tiles. Group g holds tiles 2g and
-2g+1 and shifts on ``test_clk<g>``, and the base shifts with group 0. The
-groups are staggered by 1.25 ns to spread the shift current, and the shift IR
-drop is signed off with that stagger only. Capture uses ``test_clk0`` alone.
-Each of the eight chains runs through the base and every tile, and the chain
-definitions come with the netlist.
+In shift and capture ``tclk0`` clocks the base's core and APB registers
+alike. In capture the pair multiplexers select the spine, so ``test_clk1``
+to ``test_clk3`` reach no register and may run or stay low.
 
-8. Power
+3.2 Shift groups
+----------------
+
+In shift the tiles form four groups of two adjacent tiles, each on a
+separate test clock, as listed below. The base shifts with group 0. The
+stagger spreads the shift current over the cycle, and the shift IR drop is
+signed off with this stagger only.
+
+.. table::
+
+   =====  ===================  =============  =========
+   Group  Registers            Pin            Rise (ns)
+   =====  ===================  =============  =========
+   0      base, tiles 0 and 1  ``test_clk0``  0
+   1      tiles 2 and 3        ``test_clk1``  1.25
+   2      tiles 4 and 5        ``test_clk2``  2.50
+   3      tiles 6 and 7        ``test_clk3``  3.75
+   =====  ===================  =============  =========
+
+On its way up a chain crosses into a later group at every second tile. Each
+up segment therefore ends in a lockup latch, open while its clock is low,
+which holds the bit to the falling edge and gives the later tile 1.25 ns of
+hold margin. On the way down the capturing group is the earlier one, so down
+segments need no latch. The column balances each test clock line to the
+spine, so the tiles keep the stagger that the pins receive (Floorplan and
+Grid, section Test clock lines).
+
+3.3 Clock arrival in the timing models
+--------------------------------------
+
+The Liberty views of both levels are written from the routed database with
+propagated clocks, one corner a session, from constraints without driving
+cells. Each model therefore assumes an ideal edge at its clock pins, with no
+source latency, and its arcs include the level's clock tree from the pin to
+the registers. The chip adds its tree up to the pin. The mean register
+arrival inside each model is listed below.
+
+.. table::
+
+   ==============  =================  ====================  ==================================
+   View            Clock pins         Modes in the arcs     Mean register arrival (ps)
+   ==============  =================  ====================  ==================================
+   tile Liberty    ``clk``            func, shift, capture  94.2 slow, 69.3 typical, 55.4 fast
+   column Liberty  ``clk``, ``pclk``  func                  base 452.5 at SS, 236.4 at FF
+                                                            tiles 444.8 to 456.0 at SS
+                                                            tiles 256.7 to 267.2 at FF
+   ==============  =================  ====================  ==================================
+
+The tile's figures are those that the README beside its views prints, from
+an ideal edge at the pin, for the layout of tile run 04 as rebuilt at commit
+f50fec2. The tile's model is written with scan enable and test mode free, so
+it holds the arcs of all three modes. The sign-off's clock latency of the
+tile, 124.4 ps in tile run 04, is measured with the BUFx8 that the tile's
+constraints put at the pin, and is not the model's figure. The column's
+figures are flat timing's on the final netlists of column run 11, which
+count a BUFx8 driving ``clk`` from an ideal edge at its input. The model
+leaves that buffer out. The column's model holds ``test_mode`` and
+``scan_en`` at 0 and has no arc from a test clock, so shift and capture are
+timed from the netlist, the SPEF and the SDC of those modes.
+
+The port budgets of section 2 count from the column's mean register arrival,
+not from its pins. They hold as written when the chip clocks the fetch
+unit's and the slices' registers at that arrival, about 452 ps at SS and 236
+ps at FF after the edge at the input of the buffer that drives the column's
+``clk`` pin.
+
+3.4 Skew between clock pins
+---------------------------
+
+What the column needs of the skew between its clock pins is listed below by
+mode.
+
+.. table::
+
+   =======  ==============================  ==============================================
+   Mode     Pins                            Requirement
+   =======  ==============================  ==============================================
+   func     ``clk``, ``pclk``               none, the two are asynchronous
+   shift    ``test_clk0`` to ``test_clk3``  rises 1.25 ns apart in group order, within the
+                                            clock uncertainty
+   capture  ``test_clk0``                   none, one pin clocks every register
+   =======  ==============================  ==============================================
+
+The sign-off timed the four test clocks with edges exactly 1.25 ns apart at
+the pins and a clock uncertainty of 30 ps for setup and 10 ps for hold,
+which is the only allowance made for skew between them. Skew beyond it was
+not analysed. The worst slack in shift and capture is +411.3 ps for setup at
+SS and +9.6 ps for hold at FF (column run 11). Inside the column the
+inter-tile skew is 11.2 ps at SS and 10.5 ps at FF, against 20 ps, and the
+skew between the port registers is 3.6 ps at SS, against 50 ps (column run
+11).
+
+4. Resets
+=========
+
+4.1 Reset pins
+--------------
+
+Both resets are active low and asserted asynchronously at their pins. Each
+passes through a two-flop synchronizer in the base and then resets its
+domain synchronously, because ASAP7 scan flip-flops have no asynchronous
+reset. The clock of the domain must therefore run for the whole minimum
+width. The two resets are listed below.
+
+.. table::
+
+   =====  ===========  =============================================  ================================  =================
+   Reset  Pin          Synchronizer                                   Resets                            Minimum width
+   =====  ===========  =============================================  ================================  =================
+   core   ``rst_n``    ``u_base.u_core_reset``, two flops on ``clk``  base core domain, then each tile  16 ``clk`` cycles
+   APB    ``presetn``  ``u_base.u_apb_reset``, two flops on ``pclk``  APB register file                 4 ``pclk`` cycles
+   =====  ===========  =============================================  ================================  =================
+
+The core reset reaches tile 7 ten edges after ``rst_n`` is sampled low, so
+16 cycles reset all eight tiles before ``rst_n`` rises. The minimum widths
+also let each side of the APB handshake see the other side's reset. Each pin
+has 1,000 ps to reach its synchronizer and no hold requirement, so the chip
+needs no synchronous release.
+
+4.2 Sequence
+------------
+
+At power-up, and after test, the chip applies the resets as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0. After test, stop every clock low
+   before changing them.
+2. Run ``clk`` and ``pclk``.
+3. Assert ``rst_n`` and ``presetn``, in either order.
+4. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for at
+   least 4 ``pclk`` cycles.
+5. Release them in either order.
+
+Either reset can also be applied alone at any time, with the outcome given
+in the interface specification (section Resets). During shift and capture
+the tester holds both reset pins steady.
+
+4.3 Release
+-----------
+
+The core leaves reset in the order below, counted from edge R, the first
+``clk`` edge that samples ``rst_n`` high.
+
+.. table::
+
+   =============================  ===================================================================
+   Edge                           Event
+   =============================  ===================================================================
+   F = R + 2                      the base's registers take their first functional values
+   F + 1 + k                      tile k's registers take theirs
+   F + 3 to F + 6                 ``fetch_credit`` loaded high on every channel, four initial credits
+   F + 4                          the fetch unit must be counting credits
+   within 4 ``pclk`` cycles of F  the APB side sees the core out of reset
+   =============================  ===================================================================
+
+A fetch unit whose reset synchronizer resolves up to two cycles after the
+column's meets this window (Interface Specification, section Initial credits
+after reset). Until the APB side sees the core out of reset, a transfer to a
+core register ends with ``pslverr``. After ``presetn`` rises, the APB slave
+starts serving at the second ``pclk`` edge after the first edge that samples
+it high.
+
+5. Test
+=======
+
+5.1 Modes
+---------
+
+The modes are set by ``test_mode`` and ``scan_en`` as listed below. The
+combination of ``test_mode`` at 0 and ``scan_en`` at 1 is not used.
+
+.. table::
+
+   =======  =============  ===========  ===============================================================
+   Mode     ``test_mode``  ``scan_en``  Clocks
+   =======  =============  ===========  ===============================================================
+   func     0              0            ``clk``, ``pclk``
+   shift    1              1            ``test_clk0`` to ``test_clk3`` at 200 MHz, staggered by 1.25 ns
+   capture  1              0            ``test_clk0`` at 200 MHz through the functional tree
+   =======  =============  ===========  ===============================================================
+
+5.2 Protocol
+------------
+
+Both controls select clock multiplexers inside the column. ``scan_en`` must
+therefore change only while all four test clocks are stopped low, and
+``test_mode`` only while all clocks are stopped low. The constraints allow
+one test period (5 ns) for a change to settle through the enable tree and
+the tiles, so the next clock edge must follow a change by at least that
+long. A pattern runs as follows.
+
+1. With all clocks stopped low, set ``test_mode`` and ``scan_en`` to 1.
+2. Run the four test clocks for as many cycles as the longest chain has
+   flops (section 5.3), which loads the pattern while the previous response
+   leaves.
+3. Stop the test clocks low and set ``scan_en`` to 0.
+4. Capture with ``test_clk0``, while ``clk`` and ``pclk`` stay stopped low.
+5. Stop ``test_clk0`` low, set ``scan_en`` to 1 and shift the next pattern.
+
+The port budgets of shift and capture are given in section 2.1.
+
+5.3 Chains
+----------
+
+Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, each through the
+base and every tile. The segments of a chain are listed below in shift order
+(Floorplan and Grid, section Chains).
+
+.. table::
+
+   =========================  ====================================  =====================
+   Segment                    Flops                                 Shift clock
+   =========================  ====================================  =====================
+   base, from ``scan_in[c]``  416                                   ``tclk0``
+   tiles 0 to 7, up           148 or 149 each, then a lockup latch  the pair's test clock
+   tiles 7 to 0, down         148 or 149 each                       the pair's test clock
+   base, to ``scan_out[c]``   416 or 417                            ``tclk0``
+   chain                      3,200 to 3,217
+   =========================  ====================================  =====================
+
+The chains hold 3,200 to 3,217 flops, 0.53% apart (column run 11). A lockup
+latch adds no shift cycle, so a pattern takes 3,217 shift cycles, 16.1 us at
+200 MHz, and its capture. The chain definitions give each segment on one
+line, with its input and output, flop count, inversion count, lockup latch
+and flops in shift order. The column's definitions take each tile segment
+from the tile's definitions, under the tile's instance name, and give each
+chain's total flops and inversions. A chain whose inversion count is odd
+delivers each bit inverted at ``scan_out``.
+
+6. Power
 ========
 
-The column's supply pads are on M9, on a 50 um pitch, alternating VDD and VSS.
-M8 and M9 over the column carry its power grid only. The chip connects supply
-at the pads and routes no signal over the column on M8 or M9. The column's
-static IR drop is signed off from the pads, with ideal supply there, and the
-drop of the package and the chip's bumps is outside its share.
+6.1 Grid
+--------
 
-9. Droop Monitor Keep-out
+The column has one supply, VDD and VSS, and no other domain. Its grid is
+listed below by layer. M8 and M9 carry only the column's supply, and the
+pads are its only supply pins, so the chip connects supply at the pads
+alone.
+
+.. table::
+
+   ======  ============  ==========  ================================================
+   Layer   Width (um)    Pitch (um)  Use
+   ======  ============  ==========  ================================================
+   M1, M2  0.018         0.54        rails along the rows
+   M5      0.120         5.328       pairs over the base, channels and strips
+   M6      0.288         5.40        straps, and the tile's supply pins
+   M7      0.544         5.376       pairs over the whole column, tiles and keep-outs
+                                     included
+   M8      1.600         5.20        straps over the whole column
+   M9      12 x 16 pads  50.0        bump pads, VDD and VSS alternating
+   ======  ============  ==========  ================================================
+
+6.2 Bump map
+------------
+
+The 18 pads lie in two columns of nine, centred on the outline, and
+alternate VDD and VSS in both directions. Each pad is 12 um wide and 16 um
+tall, drawn as five fingers of 1.6 um with 1 um between them within the M9
+width limit, and must land on the chip's bump grid. The pad centres are
+listed below.
+
+.. table::
+
+   ===  ======  =============  =============
+   Row  y (um)  x = 17.444 um  x = 67.444 um
+   ===  ======  =============  =============
+   0    14.38   VDD            VSS
+   1    64.38   VSS            VDD
+   2    114.38  VDD            VSS
+   3    164.38  VSS            VDD
+   4    214.38  VDD            VSS
+   5    264.38  VSS            VDD
+   6    314.38  VDD            VSS
+   7    364.38  VSS            VDD
+   8    414.38  VDD            VSS
+   ===  ======  =============  =============
+
+6.3 Load
+--------
+
+The column drew 82.95 mW at TT in the sustained workload run and 25.30 mW in
+the chain shift run, the tiles included at 7.942 mW and 2.485 mW each
+(column run 11). At the 0.7 V of the typical corner the functional figure is
+about 118 mA, or about 13 mA for each VDD pad if the pads share it evenly.
+
+6.4 IR drop shares
+------------------
+
+The static drop limit is 3% per rail at 1.25 times peak power, which is 2.4%
+at the measured peak, because static drop scales with current. A cell in a
+tile sees the column's drop from the pads to the tile's M6 pins plus the
+tile's drop from those pins, so the limit is shared between the levels as
+the specification sets it (section Power). The shares and the measured drops
+are listed below.
+
+.. table::
+
+   ======  =============  ==================  ===============  ================
+   Level   Share at peak  Measured from       Func, VDD / VSS  Shift, VDD / VSS
+   ======  =============  ==================  ===============  ================
+   tile    0.5%           the tile's M6 pins  0.276%           0.085% / 0.086%
+   column  1.9%           the M9 pads         1.395% / 1.312%  0.439% / 0.430%
+   both    2.4%           the M9 pads         1.671% / 1.588%  0.524% / 0.516%
+   ======  =============  ==================  ===============  ================
+
+The tile's figures come from tile run 04 in func and from its repeat at
+commit 9c6cb35 in shift, and the column's from column run 11. Tile run 04
+gives one functional figure, which is counted on both rails.
+
+6.5 The chip's own drop
+-----------------------
+
+The column's drop is signed off with ideal supply at its pads. The chip's
+drop up to the pads, through the package, the bumps and the chip's grid,
+adds to both levels' drops. The two shares take the whole 3% at 1.25 times
+peak power, so the chip's drop has no share in the budget. It can only use
+the margin that the measured drops leave, listed below at 1.25 times peak
+power.
+
+.. table::
+
+   =============  ===========  =================
+   Mode and rail  Both levels  Left for the chip
+   =============  ===========  =================
+   func, VDD      2.09%        0.91% (6.4 mV)
+   func, VSS      1.99%        1.01% (7.1 mV)
+   shift, VDD     0.66%        2.34% (16.4 mV)
+   shift, VSS     0.65%        2.35% (16.5 mV)
+   =============  ===========  =================
+
+The millivolts are of the 0.7 V of the typical corner. Adding the worst drop
+of each level is pessimistic, because the column's worst drop lies in the
+base's south corners, away from the tiles (column run 11). A chip drop above
+these figures breaks the 3% limit in that mode.
+
+The IR maps of both levels in both modes are drawn from the four sign-off
+runs and come with the hand-off views.
+
+7. Droop Monitor Keep-out
 =========================
 
+7.1 Areas
+---------
+
 Each tile keeps out 10 x 10 um at its northeast corner for a supply droop
-monitor. The area is free of cells and of routing on M1 to M7, except the
-column's M7 to M9 supply straps, which cross it and can supply the monitor. The
-LEF gives the eight areas. In the final layout the lower left corner of tile
-k's area lies at (69.704, 113.66 + 43.20k) um from the column's origin.
+monitor, from (64.52, 27.26) to (74.52, 37.26) um in the tile. The eight
+areas in the column are listed below.
 
-10. Status
-==========
+.. table::
 
-Both levels are signed off in func and in the shift variant (the README's
-status and results table name the runs). The hand-off views are those of
-``make tile-views`` and ``make column-views``.
+   ====  ================  ================
+   Tile  x (um)            y (um)
+   ====  ================  ================
+   0     69.704 to 79.704  113.66 to 123.66
+   1     69.704 to 79.704  156.86 to 166.86
+   2     69.704 to 79.704  200.06 to 210.06
+   3     69.704 to 79.704  243.26 to 253.26
+   4     69.704 to 79.704  286.46 to 296.46
+   5     69.704 to 79.704  329.66 to 339.66
+   6     69.704 to 79.704  372.86 to 382.86
+   7     69.704 to 79.704  416.06 to 426.06
+   ====  ================  ================
+
+The LEF blocks each layer over the whole outline and does not show the
+areas. The final DEF of each level carries them as blockages.
+
+7.2 Contents
+------------
+
+Inside each area the tile has no cell and no routing on M1 to M6, supply
+included. Its rows, taps and rails stop at the area's west edge, and its M5
+and M6 straps end at the area's edges. The column places no cell and no
+signal wire over the area on any layer. The keep-out check found all eight
+areas clean at both levels (column run 11, sign-off run 01).
+
+7.3 M7 window and supply
+------------------------
+
+Over each area the column blocks M7 for signals. Its supply straps on M7 to
+M9 still cross the area. The monitor takes its supply from them, reaching
+down from the M7 straps through the empty layers below. The straps over each
+area are listed below, placed from the grid's widths, pitches and offsets.
+The DEF gives the drawn shapes.
+
+.. table::
+
+   =====  ==========================================================================
+   Layer  Straps over each area
+   =====  ==========================================================================
+   M7     two pairs of a VDD and a VSS strap, each 0.544 um wide and 0.544 um apart,
+          at x = 71.421 to 73.053 um and 76.797 to 78.429 um
+   M8     horizontal straps 1.6 um wide and 1 um apart, on a 5.20 um pitch
+   M9     two fingers of the east pad of rows 2, 3, 4 and 8, over the areas of
+          tiles 0, 1, 2 and 7
+   =====  ==========================================================================
+
+7.4 Signal access
+-----------------
+
+The column has no port for the monitor, and no signal can reach the area,
+because the tile blocks M1 to M6 there, M7 is blocked for signals and M8 and
+M9 carry supply alone. A monitor that needs a signal connection needs a
+change to the column's layout.
+
+8. Sign-off Coverage
+====================
+
+8.1 Configurations
+------------------
+
+Each level is signed off in two configurations with the same limits. Each
+times func, shift and capture at SS and FF with extracted parasitics and 5%
+OCV, and the two differ only in the power run behind power and IR drop. They
+are listed below with their latest results.
+
+.. table::
+
+   ================  =============================  =======================  ======================================
+   Configuration     Make target                    Power and IR drop from   Latest result
+   ================  =============================  =======================  ======================================
+   ``tile-func``     ``make tile-signoff``          sustained workload run   SIGNOFF PASS, tile run 04, repeated at
+                                                                             9c6cb35 and in sign-off run 01
+   ``tile-shift``    ``make tile-signoff-shift``    chain shift run          as ``tile-func``
+   ``column-func``   ``make column-signoff``        sustained workload run,  SIGNOFF PASS, column run 11 at fb0f8ac
+                                                    tiles at 7.942 mW        and sign-off run 01
+   ``column-shift``  ``make column-signoff-shift``  chain shift run,         as ``column-func``
+                                                    tiles at 2.485 mW
+   ================  =============================  =======================  ======================================
+
+Sign-off run 01 rebuilt both levels from a clean checkout and passed all
+four configurations at commit c53c7c9, and the project's checks after them.
+A clean rebuild at commit 9dcfef9 made every hand-off view of both levels
+equal to those of column run 11, byte for byte, and the GDS of both levels
+equal in content (column run 11).
+
+8.2 Views
+---------
+
+The runs and checks that read each hand-off view are listed below. A view
+that none reads was written from a signed-off database but was not itself
+checked.
+
+.. table::
+
+   ==================  ==========================================  =============================================
+   View                Tile                                        Column
+   ==================  ==========================================  =============================================
+   GDS                 ``tile-func``, ``tile-shift`` (DRC, LVS)    ``column-func``, ``column-shift`` (DRC, LVS),
+                                                                   with the tile's GDS merged
+   LEF                 column sign-off, through its copy with pin  none
+                       windows (macro placement, pins against the
+                       Liberty)
+   Liberty SS, TT, FF  column sign-off, every corner               none
+   Verilog netlist     flat timing, scan shift simulation          flat timing, scan shift simulation
+   SPEF SS and FF      flat timing                                 flat timing
+   SPEF TT             none                                        none
+   SDC per mode        none                                        none
+   chain definitions   chain check, scan shift simulation          chain check, scan shift simulation
+   IR maps             drawn from ``tile-func``, ``tile-shift``    drawn from ``column-func``, ``column-shift``
+   ==================  ==========================================  =============================================
+
+The sign-off runs read each level's final DEF and GDS, extract parasitics
+from the layout, and prove the netlist of the same database equal to the RTL
+in func. The SDC views are the constraints of each mode as the final
+database resolves them, and the runs read the constraint files themselves.
+
+9. Not Checked
+==============
+
+The following was not checked, or was checked in part only.
+
+- The column's Liberty and LEF, the SDC views of both levels and the typical
+  SPEF were written from the signed-off databases, but no sign-off run or
+  check of the project reads them.
+- The column's sign-off times the tiles through the tile's Liberty. Flat
+  timing through the tiles covered func and capture at SS and FF, and not
+  shift, whose staggered clocks are not a skew to bound. Flat hold between
+  registers at FF, +4.4 ps, is 3.4 ps below the column's sign-off figure
+  (column run 11).
+- No skew between the four test clock pins was analysed beyond the clock
+  uncertainty (section 3.4).
+- IR drop is static. Power comes from one workload run in each mode, and in
+  the column's analysis each tile counts as a fixed figure, not by its cells
+  (column run 11). No dynamic drop or electromigration was analysed at
+  either level.
+- The kit has no antenna rules, so no antenna check ran at either level, and
+  the LEF views carry no antenna data.
+- The kit has no sign-off decks. DRC ran the flow's KLayout deck, which
+  found no marker at either level (column run 11), and which checks a die of
+  the column's size on a sample of one in five of its 10 um windows. The
+  tile is checked whole, and the router's check of the whole column found no
+  violation. LVS holds each cell to its library's layout and traces the
+  metal to every pin, without extracting devices.
+- One set of extraction rules serves all corners, so the three SPEF files of
+  a level carry the same wire parasitics, and the corners differ in their
+  cells alone.
+- No test patterns were generated and no fault coverage is known. The chains
+  were proved by a zero-delay simulation of a flush and a random pattern
+  through every chain (9,667 cycles, no mismatch, column run 11). Capture
+  was timed but not simulated.
+- The four-state check that no output is unknown after the minimum resets
+  ran on the RTL.
+- The window of the tile's shift power run is fixed by hand, and will not
+  follow a change of the testbench's shift run (tile run 04).
+- The droop monitor has no signal access (section 7.4).
+
+10. Hand-off Views
+==================
+
+``make handoff`` writes the views of each level into ``build/handoff/tile``
+and ``build/handoff/column``. The rows below are completed with the files of
+the release run.
+
+.. table::
+
+   =================  ======================  ========================
+   View               ``build/handoff/tile``  ``build/handoff/column``
+   =================  ======================  ========================
+   GDS
+   LEF
+   Liberty SS
+   Liberty TT
+   Liberty FF
+   Verilog netlist
+   SPEF SS
+   SPEF TT
+   SPEF FF
+   SDC func
+   SDC shift
+   SDC capture
+   chain definitions
+   IR map func
+   IR map shift
+   MANIFEST
+   =================  ======================  ========================
