@@ -29,6 +29,18 @@ tile-gds: $(TILE_FINAL_GDS)
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS_DIR)/README
 
+# Picture of the routed tile, beside the column's in doc/images
+TILE_IMAGE := doc/images/tile.png
+
+$(TILE_IMAGE): $(TILE_DEF) flow/tile/picture.tcl
+	mkdir -p $(dir $@)
+	DEF=$(TILE_DEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE=$@ IMAGE_RESOLUTION=0.125 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/tile/picture.tcl \
+	    > $(BUILD)/flow_tile/image.log 2>&1 || { tail -20 $(BUILD)/flow_tile/image.log; exit 1; }
+
+.PHONY: tile-image
+tile-image: $(TILE_IMAGE)
+
 # ============================================================================
 # Tile sign-off
 # ============================================================================
@@ -38,8 +50,48 @@ tile-views: $(TILE_VIEWS_DIR)/README
 tile-signoff: tile-views
 	signoff run signoff/tile.toml
 
-tile-signoff-shift: tile-views
+tile-signoff-shift: tile-views $(SHIFT_WINDOW)
 	signoff run signoff/tile.toml -D variant=shift
+
+# ============================================================================
+# Shift power window
+# ============================================================================
+
+# Both shift variants average their power over the bench's shift alone. The
+# bench prints the window of its shift run, so the window follows the bench.
+SHIFT_WORKLOAD   := test=shift +period_ns=5
+SHIFT_WINDOW     := $(BUILD)/power/shift_window.toml
+TILE_SHIFT_POWER := $(BUILD)/power/tile_shift_power.toml
+
+$(SHIFT_WINDOW): $(BENCH_PROGRAM)
+	mkdir -p $(dir $@)
+	$(BENCH_PROGRAM) +$(SHIFT_WORKLOAD) > $(BUILD)/power/shift_run.log 2>&1
+	window=$$(sed -n 's/^SHIFT WINDOW \([0-9.]*\) \([0-9.]*\) ns$$/\1 \2/p' $(BUILD)/power/shift_run.log); \
+	set -- $$window; \
+	if [ $$# -ne 2 ]; then echo "ERROR no single shift window in $(BUILD)/power/shift_run.log"; exit 1; fi; \
+	printf '# Written by make from the bench run in shift_run.log\n[power]\nworkload = "%s"\nfrom_ns  = %s\nto_ns    = %s\n' \
+	    "$(SHIFT_WORKLOAD)" $$1 $$2 > $@
+	cat $@
+
+# The column counts each tile with the power of the tile's own shift run.
+$(TILE_SHIFT_POWER): $(BUILD)/signoff/tile-shift/report.json
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("# Written by make from", sys.argv[1]); print("[power.macro_mw]"); \
+	    print("icu_tile =", float(figures["power_mw"]))' $< > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+column-signoff-shift: $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
+
+.PHONY: shift-window-test
+shift-window-test:
+	@mkdir -p $(BUILD)/power/cases
+	@if $(MAKE) --no-print-directory BUILD=$(BUILD)/power/cases BENCH_PROGRAM=/bin/true \
+	        $(BUILD)/power/cases/power/shift_window.toml > $(BUILD)/power/cases/run.log 2>&1; then \
+	    echo "FAIL  the shift window was found in a run without a shift"; exit 1; fi
+	@grep -q "ERROR no single shift window" $(BUILD)/power/cases/run.log \
+	    && echo "PASS  a run without a shift window fails as expected"
 
 # ============================================================================
 # Floorplan check

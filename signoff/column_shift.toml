@@ -2,17 +2,11 @@
 # column_shift.toml : shift power of the column
 # ============================================================================
 
-# The bench's shift run clocks the column at the 5 ns test period. Its
-# chains shift from 1142.5 to 2642.5 ns, with traffic before and after, and
-# the window keeps the shift alone. The bench prints no figure for these
-# times, so the window must follow the bench by hand when its shift run
-# changes.
-#
-# Each tile counts with the power of the tile's own shift run
-# (runs/signoff.csv, tile-shift).
+# The bench's shift run clocks the column at the 5 ns test period, with
+# traffic before and after the shift. make writes the workload and the
+# window of the shift alone from that run's own printout, and each tile's
+# power from the tile's own shift run.
+include = ["build/power/shift_window.toml", "build/power/tile_shift_power.toml"]
+
 [power]
-mode     = "shift"
-workload = "test=shift +period_ns=5"
-from_ns  = 1200
-to_ns    = 2600
-macro_mw.icu_tile = 2.485
+mode = "shift"

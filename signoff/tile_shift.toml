@@ -2,12 +2,10 @@
 # tile_shift.toml : shift power of the tile
 # ============================================================================
 
-# The bench's shift run clocks the tiles at the 5 ns test period. Its chains
-# shift from 1142.5 to 2642.5 ns, with traffic before and after, and the
-# window keeps the shift alone. The bench prints no figure for these times,
-# so the window must follow the bench by hand when its shift run changes.
+# The bench's shift run clocks the tiles at the 5 ns test period, with
+# traffic before and after the shift. make writes the workload and the
+# window of the shift alone from that run's own printout.
+include = "build/power/shift_window.toml"
+
 [power]
-mode     = "shift"
-workload = "test=shift +period_ns=5"
-from_ns  = 1200
-to_ns    = 2600
+mode = "shift"
