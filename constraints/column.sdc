@@ -49,7 +49,34 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+
+    # A clock gate whose SE pin is held at 1 passes no clock in OpenSTA, so
+    # a case value on the scan_en port would leave every gated register of
+    # the base untimed in shift. scan_en is held at 1 where it selects
+    # instead: the scan flops, the pair muxes and the tiles' inputs.
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+    if {![llength $scan_flops]} { error "column.sdc: no scan flop is found" }
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_case_analysis 1 [get_pins {gen_pair[*].u_pair_mux.u_mux/A2 gen_pair[*].u_pair_mux.u_select_inv/A}]
+
+    # Once the selects are held, scan_en reaches only the clock gates' SE
+    # pins. It changes only while every clock is stopped, a full test period
+    # ahead of the next edge, so one test period bounds it and it needs no
+    # hold.
+    set_max_delay 5000 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+
+    # The tile's timing model is written in func, so the tile's own scan
+    # selects are out of its reach and only its input is held.
+    set tile_inputs [get_pins -quiet {gen_tile[*].u_tile/scan_en_in}]
+    if {[llength $tile_inputs] && ![get_property [lindex $tile_inputs 0] is_hierarchical]} {
+        set_case_analysis 1 $tile_inputs
+
+        # Every tile register takes its scan input in shift, so the
+        # functional inputs need no hold, which the model would check as in
+        # func. The flat run times them with the tile netlist.
+        set_false_path -hold -to [get_pins {gen_tile[*].u_tile/in_valid[*] gen_tile[*].u_tile/in_word[*] gen_tile[*].u_tile/rst_in}]
+    }
 } elseif {$mode eq "capture"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
