@@ -36,8 +36,9 @@ are the specification's (sections 6 to 9).
                              synchronizer ends, balance, definitions                                                                ``chains_column``
    scan shift                flush and random pattern through every chain on     no mismatch          ``make scan-shift``           ``scan_broken``
                              the final netlists
-   flat timing               setup and hold through the tiles, inter-tile        slack 0 ps,          ``make flat-timing``          ``flat_skew``
-                             clock skew, SS and FF, func and capture             skew 20 ps
+   flat timing               setup and hold through the tiles, inter-tile        slack 0 ps,          ``make flat-timing``          ``flat_skew``,
+                             clock skew, scan crossings and lockup latches,      skew 20 ps,                                        ``flat_stagger``,
+                             tile model against flat, SS and FF, all modes       all crossings timed                                ``flat_compare``
    IR maps                   picture and worst drop of every supply net, both    none (drawn only)    ``make ir-maps``              ``ir_bad``
                              levels, func and shift
    ========================  ==================================================  ===================  ============================  ===================
@@ -133,18 +134,54 @@ the chain's inversion count is odd. An unknown output is a mismatch.
 
 The column is timed flat in OpenSTA, with the column netlist and
 parasitics and the tile netlist and parasitics read under each of the
-eight tile instances. Each of the four runs, SS and FF in func and capture,
-reads the column constraints of its mode and propagates the clocks. A run
-misses when its worst setup or hold slack between registers is negative.
-The port budgets count from the mean clock arrival of the registers, which
-a flat run takes over the tiles' registers too, so the slack at the ports
-is reported but judged by each level's sign-off.
+eight tile instances. Each of the six flat runs, SS and FF in func, shift
+and capture, reads the column constraints of its mode and propagates the
+clocks, with one corner's libraries alone. A run misses when its worst
+setup or hold slack between registers is negative. The port budgets count
+from the mean clock arrival of the registers, which a flat run takes over
+the tiles' registers too, so the slack at the ports is reported but judged
+by each level's sign-off.
 
 The clock arrival at a register is the mean of its early and late arrival.
 A tile's arrival is the mean over its flip-flops, and the inter-tile skew is
 the largest difference between the arrivals of any two tiles. The skew of
-adjacent tiles and the base's arrival are reported beside it. The worst
-paths are written to ``build/checks/flat``.
+adjacent tiles and the base's arrival are reported beside it. In shift the
+tile pairs take staggered clocks, so the skew limit holds in func and
+capture, and shift reports the arrivals alone. The worst paths are written
+to ``build/checks/flat``.
+
+In shift the run also reads the chain definitions. Every hop of a chain
+that enters or leaves a tile is a scan crossing, 17 on each chain, and a
+crossing whose two segments shift on different test clocks crosses the
+stagger, 6 on each chain. Each crossing is timed at its capture side, and
+the run misses when a crossing has negative setup or hold slack, when fewer
+crossings are timed than the definitions give, when the clock that timing
+finds at either end is not the one that the definitions give, and when a
+crossing into a later test clock does not start at a lockup latch, or not
+at the one that the definitions name. The last rule catches a bypassed
+latch or a reversed stagger, which plain slack does not, because timing
+then takes the later edge of the same test cycle as the capture edge.
+
+The shift constraints cut hold at the tiles' functional inputs
+(``in_valid``, ``in_word`` and ``rst_in``) when the tile's timing model
+stands in for its netlist, because every tile register takes its scan
+input in shift and the model, written in func, cannot see its scan
+selects held. The flat shift runs time those paths with the tile netlist
+and miss when any of them is untimed or has negative slack.
+
+The same six runs are made again with the tile's timing model in place of
+its netlist and parasitics, as the column's sign-off sees the tile. Each
+run writes the worst setup and hold slack through every tile pin but the
+clock, taken at the leaf pins on the far side of the pin from its driver,
+and whether those paths end at a register or at a port of the column.
+``scripts/flat_compare.tcl`` then sets the two tables side by side for each
+corner and mode and reports, for paths to registers and to ports apart,
+the largest difference and the pin where the model is most optimistic.
+Port budgets count from the mean clock arrival of all the registers that a
+view sees, so the two views differ at the ports by construction. The
+comparison misses when a pin is in one table alone, when the flat run
+times a slack that the model leaves untimed other than the cut holds, or
+when a cut hold is timed with the model or left untimed flat.
 
 7. IR Drop Maps
 ===============

@@ -1,0 +1,21 @@
+module icu_column (test_clk0, test_clk1, test_clk2, test_clk3, scan_in, scan_out);
+  input test_clk0;
+  input test_clk1;
+  input test_clk2;
+  input test_clk3;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire [8:0] up;
+  wire [8:0] down;
+  wire turn;
+  DFFHQNx1_ASAP7_75t_R base_a (.CLK(test_clk0), .D(scan_in[0]), .QN(up[0]));
+  icu_tile \gen_tile[0].u_tile  (.clk(test_clk0), .in_word(scan_in), .scan_up_in(up[0]), .scan_up_out(up[1]), .scan_down_in(down[1]), .scan_down_out(down[0]));
+  icu_tile \gen_tile[1].u_tile  (.clk(test_clk0), .in_word(scan_in), .scan_up_in(up[1]), .scan_up_out(up[2]), .scan_down_in(down[2]), .scan_down_out(down[1]));
+  icu_tile \gen_tile[2].u_tile  (.clk(test_clk1), .in_word(scan_in), .scan_up_in(up[2]), .scan_up_out(up[3]), .scan_down_in(down[3]), .scan_down_out(down[2]));
+  icu_tile \gen_tile[3].u_tile  (.clk(test_clk1), .in_word(scan_in), .scan_up_in(up[3]), .scan_up_out(up[4]), .scan_down_in(down[4]), .scan_down_out(down[3]));
+  icu_tile \gen_tile[4].u_tile  (.clk(test_clk2), .in_word(scan_in), .scan_up_in(up[4]), .scan_up_out(up[5]), .scan_down_in(down[5]), .scan_down_out(down[4]));
+  icu_tile \gen_tile[5].u_tile  (.clk(test_clk2), .in_word(scan_in), .scan_up_in(up[5]), .scan_up_out(up[6]), .scan_down_in(down[6]), .scan_down_out(down[5]));
+  icu_tile \gen_tile[6].u_tile  (.clk(test_clk3), .in_word(scan_in), .scan_up_in(up[6]), .scan_up_out(up[7]), .scan_down_in(down[7]), .scan_down_out(down[6]));
+  icu_tile \gen_tile[7].u_tile  (.clk(test_clk3), .in_word(scan_in), .scan_up_in(up[7]), .scan_up_out(turn), .scan_down_in(turn), .scan_down_out(down[7]));
+  DFFHQNx1_ASAP7_75t_R base_b (.CLK(test_clk0), .D(down[0]), .QN(scan_out[0]));
+endmodule
