@@ -3,9 +3,10 @@
 # ============================================================================
 
 set limits [dict create \
-    chains         8 \
-    tiles          8 \
-    balance_pct    5.0 \
+    chains          8 \
+    tiles           8 \
+    tiles_per_clock 2 \
+    balance_pct     5.0 \
 ]
 
 # A synchronizer's first stage, by the register name of its wrapper
@@ -42,30 +43,65 @@ proc read_inputs {} {
     if {[ord::get_db_block] eq "NULL"} { error "$::env(CHAINS_DEF) holds no design" }
 }
 
-# Definition lines: from, to, flops, inversions, lockup latch or -, flops
-# in shift order. Names are compared without escapes.
+# Definition lines: from, to, flops, inversions, lockup latch or -, the
+# shift clock where the header has that field, then the flops in shift
+# order. A file without the field names the clock of every segment in its
+# header. Names are compared without escapes.
+set formats [list \
+    {scan_in scan_out flops inversions lockup_latch flops_in_shift_order} 0 \
+    {scan_in scan_out flops inversions lockup_latch shift_clock flops_in_shift_order} 1 \
+]
+
 proc read_definitions {path} {
+    global formats
     if {![file readable $path]} { error "cannot read the chain definitions $path" }
     set file [open $path]
     set definitions [dict create]
+    set header ""
     set number 0
     foreach line [split [read $file] "\n"] {
         incr number
         set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {$line eq ""} continue
+        if {[string index $line 0] eq "#"} {
+            if {$header eq "" && [regexp {^#\s*scan_in\s} $line]} {
+                lassign [split [string range $line 1 end] ";"] names remark
+                set names [regexp -all -inline {\S+} $names]
+                if {![dict exists $formats $names]} {
+                    close $file
+                    error "$path line $number is not a known header: $line"
+                }
+                set header $names
+                set clock_field [dict get $formats $names]
+                set header_clock ""
+                regexp {every segment shifts on (\S+)} $remark -> header_clock
+                if {!$clock_field && $header_clock eq ""} {
+                    close $file
+                    error "$path line $number names no shift clock"
+                }
+            }
+            continue
+        }
+        if {$header eq ""} {
+            close $file
+            error "$path line $number comes before the header"
+        }
+        set first_flop [expr {5 + $clock_field}]
         set fields [regexp -all -inline {\S+} [string map {\\ {}} $line]]
-        if {[llength $fields] < 5 || ![string is integer -strict [lindex $fields 2]]
+        if {[llength $fields] < $first_flop || ![string is integer -strict [lindex $fields 2]]
             || ![string is integer -strict [lindex $fields 3]]} {
             close $file
             error "$path line $number cannot be read: $line"
         }
         lassign $fields from to count inversions lockup
-        set flops [lrange $fields 5 end]
+        set clock [expr {$clock_field ? [lindex $fields 5] : $header_clock}]
+        set flops [lrange $fields $first_flop end]
         if {[llength $flops] != $count} {
             close $file
             error "$path line $number lists [llength $flops] flops but counts $count"
         }
-        dict set definitions $from [dict create to $to count $count inversions $inversions lockup $lockup flops $flops]
+        dict set definitions $from [dict create to $to count $count inversions $inversions lockup $lockup \
+                                                clock $clock flops $flops]
     }
     close $file
     if {![dict size $definitions]} { error "$path defines no chain" }
@@ -241,12 +277,78 @@ proc planned_hops {chain} {
     return $hops
 }
 
+# Shift clocks of the definitions by the plan: each pair of tiles on a
+# clock of its own, the base with tiles 0 and 1, and one clock throughout
+# each tile and throughout the base
+proc check_clocks {definitions} {
+    global limits misses
+    set parts [dict create]
+    dict for {from definition} $definitions {
+        set clock [dict get $definition clock]
+        if {$clock in {"" -}} {
+            miss clock "the segment from $from has no shift clock"
+            continue
+        }
+        set part base
+        if {[regexp {^(.+)/scan_(up|down)_in\[[0-9]+\]$} $from -> inst]
+            && [regexp {^(.+)/scan_(up|down)_out\[[0-9]+\]$} [dict get $definition to] -> out_inst]
+            && $inst eq $out_inst} {
+            if {![regexp {\[([0-9]+)\]} $inst -> part]} { error "tile $inst has no index in its name" }
+        }
+        dict lappend parts $part $clock
+    }
+
+    set clock_of [dict create]
+    dict for {part clocks} $parts {
+        set clocks [lsort -unique $clocks]
+        set name [expr {$part eq "base" ? "the base" : "tile $part"}]
+        if {[llength $clocks] != 1} {
+            miss clock "$name shifts on [join $clocks { and }]"
+        } else {
+            dict set clock_of $part $clocks
+        }
+    }
+
+    set per_clock [dict get $limits tiles_per_clock]
+    set groups [dict create]
+    for {set tile 0} {$tile < [dict get $limits tiles]} {incr tile} {
+        if {[dict exists $clock_of $tile]} { dict lappend groups [expr {$tile / $per_clock}] [dict get $clock_of $tile] }
+    }
+    set summary {}
+    dict for {group clocks} $groups {
+        set members {}
+        for {set tile [expr {$group * $per_clock}]} {$tile < ($group + 1) * $per_clock} {incr tile} { lappend members $tile }
+        set tiles "tiles [join $members { and }]"
+        set clocks [lsort -unique $clocks]
+        if {[llength $clocks] != 1} {
+            miss clock "$tiles shift on [join $clocks { and }], not on one clock"
+            continue
+        }
+        dict for {other other_clocks} $groups {
+            if {$other < $group && $clocks in $other_clocks} {
+                miss clock "$tiles shift on $clocks, as tile [expr {$other * $per_clock}] does"
+            }
+        }
+        lappend summary "$tiles on $clocks"
+    }
+    if {![dict exists $parts base]} {
+        miss clock "no base segment has a shift clock"
+    } elseif {[dict exists $clock_of base] && [dict exists $groups 0]
+              && [dict get $clock_of base] ni [dict get $groups 0]} {
+        miss clock "the base shifts on [dict get $clock_of base], not on tile 0's [lindex [dict get $groups 0] 0]"
+    }
+    if {![dict exists $misses clock]} {
+        puts "PASS  shift clocks: the base on [dict get $clock_of base], [join $summary {, }]"
+    }
+}
+
 proc check_column {} {
     global limits first_stage
     set block    [ord::get_db_block]
     set tile     [read_tile_trace]
     set definitions [read_definitions $::env(CHAINS_FILE)]
     set summary  [open $::env(CHAINS_SUMMARY) w]
+    puts $summary "# definitions [file normalize $::env(CHAINS_FILE)]"
     set lengths  {}
     set outs     {}
 
@@ -370,6 +472,7 @@ proc check_column {} {
               + [llength $last] = $flops flops, $inversions inversions, [expr {[llength $hops] / 2}] tiles up and down"
     }
     close $summary
+    check_clocks $definitions
 
     if {[llength [lsort -unique $outs]] != [llength $outs]} { miss order "two chains share a scan_out port" }
     if {[llength $lengths] != [dict get $limits chains]} {

@@ -2,8 +2,19 @@
 # scan_chains.tcl : column chain definitions across base and tiles
 # ============================================================================
 
+foreach name {DB TILE_CHAINS CHAINS_FILE CHAINS_LIBS CHAINS_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "scan_chains: $name is not set" }
+}
+
+foreach lib $::env(CHAINS_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+# The shift clock of each segment is read from timing in shift mode
+set ::env(ICU_MODE) shift
+read_sdc $::env(CHAINS_SDC)
 
 # ----------------------------------------------------------------------------
 # Tile segments
@@ -11,15 +22,19 @@ set block [ord::get_db_block]
 
 # The tile's chain file has one line per segment: input port, output port,
 # flop count, inversions, lockup latch or "-", then the flops in shift order.
+# Its header names the clock port that every segment shifts on.
 set tile_segments [dict create]
+set tile_clock ""
 set tile_chains $::env(TILE_CHAINS)
 if {[file exists $tile_chains]} {
     set file [open $tile_chains]
     while {[gets $file line] >= 0} {
+        if {[regexp {^#.*every segment shifts on (\S+)} $line -> tile_clock]} continue
         if {[string match "#*" $line] || ![llength $line]} continue
         dict set tile_segments [lindex $line 0] $line
     }
     close $file
+    if {$tile_clock eq ""} { error "scan_chains: $tile_chains names no shift clock" }
 } else {
     puts "scan_chains: no tile chain file $tile_chains, tile segments are named only"
 }
@@ -62,14 +77,30 @@ proc next_step {net inversions where} {
     return [lindex $loads 0]
 }
 
+# The one clock that reaches the pins in shift mode
+proc shift_clock {pins where} {
+    set clocks {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { error "scan_chains: no pin $name" }
+        lappend clocks {*}[lmap clock [get_property $pin clocks] { get_name $clock }]
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+        error "scan_chains: $where shifts on [llength $clocks] clocks ([join $clocks {, }])"
+    }
+    return $clocks
+}
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 
 # Each chain is written in shift order, one line a segment, in the form of
-# the tile's chain file: input, output, flop count, inversions, lockup
-# latch or "-", then the flops. Tile segments are named by instance and
-# pin, and their flops carry the instance's name.
+# the tile's chain file with the segment's shift clock before the flops:
+# input, output, flop count, inversions, lockup latch or "-", clock, then
+# the flops. Tile segments are named by instance and pin, and their flops
+# carry the instance's name.
 proc plain {name} { string map {\\ {}} $name }
 
 set inputs {}
@@ -81,6 +112,7 @@ if {![llength $inputs]} { error "scan_chains: no scan inputs" }
 
 set text {}
 set lengths {}
+set used_clocks {}
 foreach input $inputs {
     lassign $input chain bterm
     set lines {}
@@ -93,16 +125,20 @@ foreach input $inputs {
     set net [$bterm getNet]
     while 1 {
         set flops {}
+        set clock_pins {}
         set inversions 0
         lassign [next_step $net 0 $from] kind object inversions
         while {$kind eq "flop"} {
             lappend flops [plain [$object getName]]
+            lappend clock_pins "[$object getName]/CLK"
             incr inversions
             lassign [next_step [[$object findITerm QN] getNet] $inversions [$object getName]] kind object inversions
         }
         set to [expr {$kind eq "port" ? [$object getName] : "[plain [[$object getInst] getName]]/[[$object getMTerm] getName]"}]
         if {[llength $flops]} {
-            lappend lines [list $from $to [llength $flops] $inversions - {*}$flops]
+            set clock [shift_clock $clock_pins "the base segment from $from"]
+            lappend used_clocks $clock
+            lappend lines [list $from $to [llength $flops] $inversions - $clock {*}$flops]
         } elseif {$from ne $to && [string match scan_in* $from]} {
             error "scan_chains: chain $chain has no flop between $from and $to"
         }
@@ -110,8 +146,9 @@ foreach input $inputs {
         incr total_inversions $inversions
         if {$kind eq "port"} break
 
-        # Through the tile, by its own chain file
-        set tile [plain [[$object getInst] getName]]
+        # Through the tile, by its own chain file, on the clock at its pin
+        set inst [$object getInst]
+        set tile [plain [$inst getName]]
         set in_pin [[$object getMTerm] getName]
         set out_pin [string map {_in\[ _out\[} $in_pin]
         if {[dict exists $tile_segments $in_pin]} {
@@ -119,7 +156,9 @@ foreach input $inputs {
             lassign $segment - out count turns lockup
             if {$out ne $out_pin} { error "scan_chains: tile segment $in_pin ends at $out" }
             set lockup [expr {$lockup eq "-" ? "-" : "$tile/$lockup"}]
-            lappend lines [list $tile/$in_pin $tile/$out_pin $count $turns $lockup \
+            set clock [shift_clock [list "[$inst getName]/$tile_clock"] "$tile/$in_pin"]
+            lappend used_clocks $clock
+            lappend lines [list $tile/$in_pin $tile/$out_pin $count $turns $lockup $clock \
                 {*}[lmap name [lrange $segment 5 end] { string cat $tile/ $name }]]
             incr total $count
             incr total_inversions $turns
@@ -127,7 +166,7 @@ foreach input $inputs {
             set known 0
         }
         set from $tile/$out_pin
-        set net [[[$object getInst] findITerm $out_pin] getNet]
+        set net [[$inst findITerm $out_pin] getNet]
         if {$net eq "NULL"} { error "scan_chains: chain $chain stops at $from" }
     }
     if {[$object getName] ne "scan_out\[$chain\]"} { error "scan_chains: chain $chain ends at [$object getName]" }
@@ -138,11 +177,11 @@ foreach input $inputs {
 }
 
 set file [open $::env(CHAINS_FILE) w]
-puts $file "# scan_in scan_out flops inversions lockup_latch flops_in_shift_order"
+puts $file "# scan_in scan_out flops inversions lockup_latch shift_clock flops_in_shift_order"
 puts $file [join $text "\n"]
 close $file
 
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts [format "scan_chains: %d chains of %d to %d flops, %.2f%% apart" [llength $lengths] $shortest $longest \
-    [expr {100.0 * ($longest - $shortest) / $longest}]]
+puts [format "scan_chains: %d chains of %d to %d flops, %.2f%% apart, shifting on %s" [llength $lengths] \
+    $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] [join [lsort -unique $used_clocks] {, }]]

@@ -2,8 +2,19 @@
 # scan_chains.tcl : chain definitions traced from a database
 # ============================================================================
 
+foreach name {DB CHAINS_FILE CHAINS_LIBS CHAINS_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "scan_chains: $name is not set" }
+}
+
+foreach lib $::env(CHAINS_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+# The shift clock is read from timing in shift mode
+set ::env(ICU_MODE) shift
+read_sdc $::env(CHAINS_SDC)
 
 # ----------------------------------------------------------------------------
 # Tracing
@@ -42,6 +53,12 @@ proc next_step {net inversions where} {
     return [lindex $loads 0]
 }
 
+proc clocks_of {inst} {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {![llength $pin]} { error "scan_chains: [$inst getName] has no CLK pin" }
+    return [lmap clock [get_property $pin clocks] { get_name $clock }]
+}
+
 # ----------------------------------------------------------------------------
 # Segments
 # ----------------------------------------------------------------------------
@@ -57,6 +74,7 @@ if {![llength $inputs]} { error "scan_chains: no scan inputs" }
 
 set lines {}
 set lengths {}
+set clocks {}
 foreach input $inputs {
     lassign $input direction chain bterm
     set flops {}
@@ -64,6 +82,7 @@ foreach input $inputs {
     set inversions 0
     lassign [next_step [$bterm getNet] 0 [$bterm getName]] kind object inversions
     while {$kind ne "port"} {
+        lappend clocks {*}[clocks_of $object]
         if {$kind eq "lockup"} {
             set lockup [$object getName]
             set net [[$object findITerm Q] getNet]
@@ -81,6 +100,14 @@ foreach input $inputs {
     lappend lines [string map {\\ {}} [join $fields " "]]
 }
 
+# The file has no clock field, so every cell must shift on one clock, and
+# the header names the port that it enters by.
+set clocks [lsort -unique $clocks]
+if {[llength $clocks] != 1} { error "scan_chains: the segments shift on [llength $clocks] clocks ([join $clocks {, }])" }
+set sources [get_property [get_clocks $clocks] sources]
+if {[llength $sources] != 1} { error "scan_chains: clock $clocks has [llength $sources] sources" }
+set clock_port [get_name $sources]
+
 # ----------------------------------------------------------------------------
 # Chain file
 # ----------------------------------------------------------------------------
@@ -88,10 +115,11 @@ foreach input $inputs {
 # Names are written as the netlist spells them, without the database's
 # escapes.
 set file [open $::env(CHAINS_FILE) w]
-puts $file "# scan_in scan_out flops inversions lockup_latch flops_in_shift_order"
+puts $file "# scan_in scan_out flops inversions lockup_latch flops_in_shift_order; every segment shifts on $clock_port"
 foreach line $lines { puts $file $line }
 close $file
 
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts "scan_chains: [llength $lines] segments of $shortest to $longest flops, [tcl::mathop::+ {*}$lengths] in all"
+puts "scan_chains: [llength $lines] segments of $shortest to $longest flops, [tcl::mathop::+ {*}$lengths] in all,\
+      shifting on $clock_port"
