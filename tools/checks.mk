@@ -144,11 +144,9 @@ check-channels-test:
 # Scan chains
 # ============================================================================
 
-# Chain definitions are written beside each level's final netlist.
-TILE_CHAINS_FILE   ?= $(BUILD)/flow_tile/views/icu_tile.chains
-COLUMN_CHAINS_FILE ?= $(firstword $(wildcard $(BUILD)/flow_column/views/icu_column.chains \
-                                             $(BUILD)/flow_column/*.chains) \
-                                  $(BUILD)/flow_column/views/icu_column.chains)
+# The chain definitions are those handed off (make handoff).
+TILE_CHAINS_FILE   ?= $(BUILD)/handoff/tile/icu_tile.chains
+COLUMN_CHAINS_FILE ?= $(BUILD)/handoff/column/icu_column.chains
 CHAINS_TRACE       := $(CHECKS_BUILD)/chains_tile.trace
 CHAINS_SUMMARY     := $(CHECKS_BUILD)/chains.txt
 
@@ -259,37 +257,83 @@ FLAT_COLUMN_SPEF_slow ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column_slow.s
                                            $(SIGNOFF_COLUMN)/parasitics/SS*.spef)
 FLAT_COLUMN_SPEF_fast ?= $(call first_file,$(COLUMN_VIEWS_OUT)/icu_column_fast.spef $(SIGNOFF_COLUMN)/parasitics/FF*.spef)
 
+FLAT_TILE_LIB_slow ?= $(TILE_VIEWS_OUT)/icu_tile_slow.lib
+FLAT_TILE_LIB_fast ?= $(TILE_VIEWS_OUT)/icu_tile_fast.lib
+FLAT_CHAINS        ?= $(COLUMN_CHAINS_FILE)
+
 FLAT_CORNERS := slow fast
-FLAT_MODES   := func capture
+FLAT_MODES   := func capture shift
+FLAT_VIEWS   := flat model
 FLAT_LIBS_slow = $(call kit_libs,SS)
 FLAT_LIBS_fast = $(call kit_libs,FF)
+FLAT_DIR       := $(CHECKS_BUILD)/flat
 
-flat_check = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+# Arguments: corner, mode, view, report
+flat_check = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_VIEW=$(3) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
              FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
              FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(1)) FLAT_COLUMN_SPEF=$(FLAT_COLUMN_SPEF_$(1)) \
-             FLAT_SDC=$(COLUMN_SDC) FLAT_REPORT=$(3) sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl
+             FLAT_TILE_LIB=$(FLAT_TILE_LIB_$(1)) FLAT_CHAINS=$(FLAT_CHAINS) \
+             FLAT_SDC=$(COLUMN_SDC) FLAT_REPORT=$(4) FLAT_PINS=$(4).pins \
+             sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl
+
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach view,$(FLAT_VIEWS), \
+                 $(corner)_$(mode)_$(view))))
+
+# Each session leaves its log whether it passes or not; the summary judges.
+.PHONY: $(addprefix flat-run-,$(FLAT_RUNS))
+$(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(FLAT_DIR)/$*.rpt) \
+	    > $(FLAT_DIR)/$*.log 2>&1; \
+	echo $$? > $(FLAT_DIR)/$*.status
 
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/flat
+	@rm -rf $(FLAT_DIR)
 	@echo "flat-timing: $(FLAT_COLUMN_NETLIST) with $(FLAT_TILE_NETLIST)"
 	@echo "parasitics: $(foreach corner,$(FLAT_CORNERS),$(FLAT_COLUMN_SPEF_$(corner)) $(FLAT_TILE_SPEF_$(corner)))"
+	@echo "tile models: $(foreach corner,$(FLAT_CORNERS),$(FLAT_TILE_LIB_$(corner))), chains: $(FLAT_CHAINS)"
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-run-,$(FLAT_RUNS))
 	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	    grep -E "^(PASS|MISS|ERROR|INFO  (slow|fast))|flat_timing" $(FLAT_DIR)/$$run.log || status=1; \
+	    [ "$$(cat $(FLAT_DIR)/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
-	    $(call flat_check,$(corner),$(mode),$(CHECKS_BUILD)/flat/$(corner)_$(mode).rpt) \
-	        > $(CHECKS_BUILD)/flat/$(corner)_$(mode).log 2>&1 || status=1; \
-	    grep -E "^(PASS|MISS|ERROR|INFO)|flat_timing" $(CHECKS_BUILD)/flat/$(corner)_$(mode).log;)) \
+	    tclsh scripts/flat_compare.tcl $(corner) $(mode) $(FLAT_DIR)/$(corner)_$(mode)_flat.rpt.pins \
+	        $(FLAT_DIR)/$(corner)_$(mode)_model.rpt.pins '$(FLAT_CUT_$(mode))' || status=1;)) \
 	exit $$status
 
-# Tile 5 of the bad case takes its clock through five more buffers.
+FLAT_JOBS ?= 3
+
+# Tile pins on the paths whose hold the column's constraints cut with the
+# tile's model in place, by mode: the functional inputs and the outputs
+# that drive them
+FLAT_CUT_shift := /(in_valid|in_word|out_valid|out_word)\[[0-9]+\]$$|/(rst_in|rst_out)$$
+
+# Tile 5 of the first bad case takes its clock through five more buffers.
+# The second has its test clocks in reverse order, so every crossing of the
+# stagger on the way down misses hold.
 .PHONY: flat-timing-test
 flat-timing-test:
+	@mkdir -p $(CHECKS_BUILD)/cases
 	$(call expect_failure,flat_skew,$(CHECKS_BUILD)/cases/flat_skew.log, \
 	    FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_slow)" \
 	    FLAT_TILE_NETLIST=$(CHECK_CASES)/flat_tile.v FLAT_COLUMN_NETLIST=$(CHECK_CASES)/flat_column.v \
 	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_column.spef \
 	    FLAT_SDC=$(CHECK_CASES)/flat_skew.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_skew.rpt \
+	    FLAT_PINS=$(CHECKS_BUILD)/cases/flat_skew.pins \
 	    sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_stagger,$(CHECKS_BUILD)/cases/flat_stagger.log, \
+	    FLAT_CORNER=fast FLAT_MODE=shift FLAT_LIBS="$(FLAT_LIBS_fast)" \
+	    FLAT_TILE_NETLIST=$(CHECK_CASES)/flat_scan_tile.v FLAT_COLUMN_NETLIST=$(CHECK_CASES)/flat_scan_column.v \
+	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_scan_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_scan_column.spef \
+	    FLAT_CHAINS=$(CHECK_CASES)/flat_scan.chains \
+	    FLAT_SDC=$(CHECK_CASES)/flat_stagger.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_stagger.rpt \
+	    FLAT_PINS=$(CHECKS_BUILD)/cases/flat_stagger.pins \
+	    sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_compare,$(CHECKS_BUILD)/cases/flat_compare.log, \
+	    tclsh scripts/flat_compare.tcl fast shift $(CHECK_CASES)/flat_compare_flat.pins $(CHECK_CASES)/flat_compare_model.pins)
 
 # ============================================================================
 # IR drop maps
