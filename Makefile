@@ -9,6 +9,8 @@ include tools/tile.mk
 -include tools/column.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/analysis.mk
+-include tools/handoff.mk
 
 # ============================================================================
 # Tile flow
@@ -187,13 +189,34 @@ column-early: $(COLUMN_NETLIST) column-tile-views
 # Whole sign-off
 # ============================================================================
 
-# Tile first: the column's level check needs the tile's passing run.
+# Tile first: the column's level check needs the tile's passing run. The
+# two variants of a level run side by side, each in its own folder.
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-signoff
-	$(MAKE) tile-signoff-shift
-	$(MAKE) column-signoff
-	$(MAKE) column-signoff-shift
-	$(MAKE) column-views
+	$(MAKE) tile-views
+	$(MAKE) -j 2 tile-signoff tile-signoff-shift
+	$(MAKE) column-gds $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
+	$(MAKE) -j 2 column-signoff column-signoff-shift
+	$(MAKE) handoff
 	$(MAKE) check-floorplan-final
 	$(MAKE) checks
+
+# The release bars on every configuration, then the hand-off views
+.PHONY: release
+release:
+	$(MAKE) -j 2 tile-release tile-release-shift
+	$(MAKE) -j 2 column-release column-release-shift
+	$(MAKE) handoff
+
+.PHONY: tile-release tile-release-shift column-release column-release-shift
+tile-release: tile-views
+	signoff run signoff/tile.toml --release
+
+tile-release-shift: tile-views $(SHIFT_WINDOW)
+	signoff run signoff/tile.toml -D variant=shift --release
+
+column-release: column-gds
+	signoff run signoff/column.toml --release
+
+column-release-shift: column-gds $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
+	signoff run signoff/column.toml -D variant=shift --release
