@@ -136,11 +136,16 @@ proc worst_of {objects property} {
     return $worst
 }
 
+# Whether a pin or port object is a port of the column
+proc is_port {object} {
+    expr {[sta::object_type $object] eq "Port" || [get_property $object is_port]}
+}
+
 # Whether the loads reach an output port of the column, directly or through
 # at most depth buffers and inverters
 proc reaches_port {loads depth} {
     foreach load $loads {
-        if {[get_ports -quiet [get_full_name $load]] ne ""} {
+        if {[is_port $load]} {
             if {[get_property $load direction] eq "output"} { return 1 }
             continue
         }
@@ -345,12 +350,13 @@ proc time_crossings {chains path view} {
 # ----------------------------------------------------------------------------
 
 # Worst slack of all paths, then of the paths between registers alone,
-# once the ports are cut off in this session. A search from every register
-# is far slower than this. The worst of each path group is taken from its
-# worst path, since worst_slack can keep a figure from before the cut.
-proc worst_path_slack {delay} {
+# taken from the worst paths of each group without cutting the ports, since
+# a cut made late in a session can leave stale slacks behind.
+
+proc worst_path_slack {delay registers_only} {
     set worst ""
-    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        if {$registers_only && ([is_port [get_property $path_end startpoint]] || [is_port [get_property $path_end endpoint]])} continue
         set slack [get_property $path_end slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
@@ -358,14 +364,9 @@ proc worst_path_slack {delay} {
 }
 
 proc worst_slacks {} {
-    set all [list [worst_path_slack max] [worst_path_slack min]]
-    set_false_path -from [all_inputs -no_clocks]
-    set_false_path -to [all_outputs]
-    return [list {*}$all [worst_path_slack max] [worst_path_slack min]]
+    list [worst_path_slack max 0] [worst_path_slack min 0] [worst_path_slack max 1] [worst_path_slack min 1]
 }
 
-# The tables come first, since cutting the ports changes the paths through
-# the tile pins that reach them.
 if {[catch {
     set tiles [read_design $view]
     set pins [boundary_table $tiles $::env(FLAT_PINS)]
@@ -397,11 +398,11 @@ if {$mode eq "shift" && $view eq "flat"} {
     set table [open $::env(FLAT_PINS)]
     while {[gets $table line] >= 0} {
         if {[string index $line 0] eq "#"} continue
-        lassign $line pin setup hold
+        lassign $line pin pin_setup pin_hold
         if {![regexp {/(in_valid|in_word)\[\d+\]$|/rst_in$} $pin]} continue
         incr inputs
-        if {$setup eq "INF" || $hold eq "INF"} { lappend untimed $pin; continue }
-        foreach kind {setup hold} slack [list $setup $hold] {
+        if {$pin_setup eq "INF" || $pin_hold eq "INF"} { lappend untimed $pin; continue }
+        foreach kind {setup hold} slack [list $pin_setup $pin_hold] {
             lassign [dict get $worst $kind] value
             if {$value eq "INF" || $slack < $value} { dict set worst $kind [list $slack $pin] }
         }
