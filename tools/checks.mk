@@ -379,5 +379,5 @@ checks:
 	done; \
 	exit $$status
 
-checks-test: check-cells-test check-keepout-test check-channels-test check-chains-test \
+checks-test: check-cells-test check-keepout-test check-channels-test check-chains-test hold-buffers-test \
              flat-timing-test ir-maps-test
