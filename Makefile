@@ -44,18 +44,6 @@ $(TILE_IMAGE): $(TILE_DEF) flow/tile/picture.tcl
 tile-image: $(TILE_IMAGE)
 
 # ============================================================================
-# Tile sign-off
-# ============================================================================
-
-# The shift variant takes power and IR drop from the bench's shift run.
-.PHONY: tile-signoff tile-signoff-shift
-tile-signoff: tile-views
-	signoff run signoff/tile.toml
-
-tile-signoff-shift: tile-views $(SHIFT_WINDOW)
-	signoff run signoff/tile.toml -D variant=shift
-
-# ============================================================================
 # Shift power window
 # ============================================================================
 
@@ -85,6 +73,18 @@ $(TILE_SHIFT_POWER): $(BUILD)/signoff/tile-shift/report.json
 	cat $@
 
 column-signoff-shift: $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
+
+# ============================================================================
+# Tile sign-off
+# ============================================================================
+
+# The shift variant takes power and IR drop from the bench's shift run.
+.PHONY: tile-signoff tile-signoff-shift
+tile-signoff: tile-views
+	signoff run signoff/tile.toml
+
+tile-signoff-shift: tile-views $(SHIFT_WINDOW)
+	signoff run signoff/tile.toml -D variant=shift
 
 .PHONY: shift-window-test
 shift-window-test:

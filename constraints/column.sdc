@@ -54,9 +54,11 @@ if {$mode eq "func"} {
     # a case value on the scan_en port would leave every gated register of
     # the base untimed in shift. scan_en is held at 1 where it selects
     # instead: the scan flops, the pair muxes and the tiles' inputs.
+    # The synthesized netlist has no scan flops yet.
     set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
-    if {![llength $scan_flops]} { error "column.sdc: no scan flop is found" }
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    if {[llength $scan_flops]} {
+        set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    }
     set_case_analysis 1 [get_pins {gen_pair[*].u_pair_mux.u_mux/A2 gen_pair[*].u_pair_mux.u_select_inv/A}]
 
     # Once the selects are held, scan_en reaches only the clock gates' SE
