@@ -174,7 +174,8 @@ proc boundary_table {tiles path} {
             set name [get_full_name $pin]
             if {$name eq "$tile/clk"} continue
             set loads [far_side $pin]
-            set end [expr {[reaches_port $loads 4] ? "port" : "register"}]
+            set end register
+            if {[get_property $pin direction] eq "output" && [reaches_port $loads 4]} { set end port }
             puts $table "$name [worst_of $loads slack_max] [worst_of $loads slack_min] $end"
             incr count
         }
