@@ -2,11 +2,11 @@
 # flat_compare.tcl : tile timing model against the flat column
 # ============================================================================
 
-if {[llength $argv] ni {4 5}} {
-    puts "usage: flat_compare.tcl CORNER MODE FLAT_PINS MODEL_PINS ?CUT_PATTERN?"
+if {[llength $argv] ni {4 5 6}} {
+    puts "usage: flat_compare.tcl CORNER MODE FLAT_PINS MODEL_PINS ?CUT_PATTERN? ?HELD_PATTERN?"
     exit 2
 }
-lassign $argv corner mode flat_path model_path cut_pattern
+lassign $argv corner mode flat_path model_path cut_pattern held_pattern
 
 proc fail {message} {
     puts "ERROR $message"
@@ -67,6 +67,7 @@ set hidden {}
 set model_only 0
 set cut 0
 set cut_bad {}
+set held 0
 foreach end {register port} {
     foreach kind {setup hold} {
         set worst($end,$kind) {0.0 "" 0 0}
@@ -78,9 +79,16 @@ dict for {pin slacks} $flat {
     lassign $slacks flat_setup flat_hold end
     lassign [dict get $model $pin] model_setup model_hold
     set kinds {setup hold}
+
+    # Static test controls that the model's constraints hold by case
+    # analysis at the tile pin, and the flat run inside the tile
+    if {$held_pattern ne "" && [regexp -- $held_pattern $pin]} {
+        incr held
+        continue
+    }
     if {$cut_pattern ne "" && [regexp -- $cut_pattern $pin]} {
         incr cut
-        if {$model_hold ne "INF" || $flat_hold eq "INF"} { lappend cut_bad $pin }
+        if {$model_hold ne "INF" || ($flat_hold eq "INF" && $flat_setup ne "INF")} { lappend cut_bad $pin }
         set kinds setup
     }
     foreach kind $kinds {
@@ -114,8 +122,9 @@ if {[llength $cut_bad]} {
     puts "MISS  $corner $mode: [llength $cut_bad] of $cut pins with hold cut in the model are held there or untimed flat (first: [lindex $cut_bad 0])"
     incr misses
 } elseif {$cut} {
-    puts "INFO  $corner $mode: hold cut at $cut pins in the model's constraints, each timed flat"
+    puts "INFO  $corner $mode: hold cut at $cut pins in the model's constraints, each timed flat where it has a path"
 }
+if {$held} { puts "INFO  $corner $mode: $held test control pins held constant in the model's constraints, not compared" }
 puts "INFO  $corner $mode: $compared slacks compared at [dict size $flat] tile pins, $model_only timed with the model alone"
 foreach end {register port} {
     foreach kind {setup hold} {
