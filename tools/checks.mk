@@ -301,7 +301,7 @@ flat-timing:
 	done; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	    tclsh scripts/flat_compare.tcl $(corner) $(mode) $(FLAT_DIR)/$(corner)_$(mode)_flat.rpt.pins \
-	        $(FLAT_DIR)/$(corner)_$(mode)_model.rpt.pins '$(FLAT_CUT_$(mode))' || status=1;)) \
+	        $(FLAT_DIR)/$(corner)_$(mode)_model.rpt.pins '$(FLAT_CUT_$(mode))' '$(FLAT_HELD_$(mode))' || status=1;)) \
 	exit $$status
 
 FLAT_JOBS ?= 3
@@ -310,6 +310,10 @@ FLAT_JOBS ?= 3
 # tile's model in place, by mode: the functional inputs and the outputs
 # that drive them
 FLAT_CUT_shift := /(in_valid|in_word|out_valid|out_word)\[[0-9]+\]$$|/(rst_in|rst_out)$$
+
+# Tile pins that the column's constraints hold constant with the tile's
+# model in place, by mode
+FLAT_HELD_shift := /scan_en_in$$
 
 # Tile 5 of the first bad case takes its clock through five more buffers.
 # The second has its test clocks in reverse order, so every crossing of the
