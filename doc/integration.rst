@@ -595,7 +595,7 @@ listed below.
 --------
 
 The column drew 82.95 mW at TT in the sustained workload run and 25.30 mW in
-the chain shift run, the tiles included at 7.942 mW and 2.485 mW each
+the chain shift run, the tiles included at 7.942 mW and 2.484 mW each
 (column run 11). At the 0.7 V of the typical corner the functional figure is
 about 118 mA, or about 13 mA for each VDD pad if the pads share it evenly.
 
@@ -734,20 +734,20 @@ are listed below with their latest results.
    ================  =============================  =======================  ======================================
    Configuration     Make target                    Power and IR drop from   Latest result
    ================  =============================  =======================  ======================================
-   ``tile-func``     ``make tile-signoff``          sustained workload run   SIGNOFF PASS, tile run 04, repeated at
-                                                                             9c6cb35 and in sign-off run 01
+   ``tile-func``     ``make tile-signoff``          sustained workload run   SIGNOFF PASS and release bars passed,
+                                                                             release 1.0 at e2adc6f
    ``tile-shift``    ``make tile-signoff-shift``    chain shift run          as ``tile-func``
-   ``column-func``   ``make column-signoff``        sustained workload run,  SIGNOFF PASS, column run 11 at fb0f8ac
-                                                    tiles at 7.942 mW        and sign-off run 01
-   ``column-shift``  ``make column-signoff-shift``  chain shift run,         as ``column-func``
-                                                    tiles at 2.485 mW
+   ``column-func``   ``make column-signoff``        sustained workload run,  as ``tile-func``
+                                                    tiles at 7.942 mW
+   ``column-shift``  ``make column-signoff-shift``  chain shift run,         as ``tile-func``
+                                                    tiles at 2.484 mW
    ================  =============================  =======================  ======================================
 
-Sign-off run 01 rebuilt both levels from a clean checkout and passed all
-four configurations at commit c53c7c9, and the project's checks after them.
-A clean rebuild at commit 9dcfef9 made every hand-off view of both levels
-equal to those of column run 11, byte for byte, and the GDS of both levels
-equal in content (column run 11).
+Release 1.0 rebuilt both levels from a clean checkout of commit e2adc6f,
+passed all four configurations and their release bars, and wrote the
+hand-off views from that build (release record in ``runs/``). The tile's
+power in the column's runs is read from the tile's own runs of the same
+build.
 
 8.2 Views
 ---------
@@ -789,10 +789,12 @@ The following was not checked, or was checked in part only.
   SPEF were written from the signed-off databases, but no sign-off run or
   check of the project reads them.
 - The column's sign-off times the tiles through the tile's Liberty. Flat
-  timing through the tiles covered func and capture at SS and FF, and not
-  shift, whose staggered clocks are not a skew to bound. Flat hold between
-  registers at FF, +4.4 ps, is 3.4 ps below the column's sign-off figure
-  (column run 11).
+  timing through the tiles covers func, capture and shift at SS and FF,
+  every scan crossing and its lockup latch included, and compares the
+  model's slack with the flat slack at every tile pin (sign-off run 02).
+  Flat hold between registers at FF, +4.4 ps, is 3.4 ps below the column's
+  sign-off figure. In shift the column's constraints cut hold at the
+  tiles' functional inputs, which flat timing times instead.
 - No skew between the four test clock pins was analysed beyond the clock
   uncertainty (section 3.4).
 - IR drop is static. Power comes from one workload run in each mode, and in
@@ -816,36 +818,58 @@ The following was not checked, or was checked in part only.
   was timed but not simulated.
 - The four-state check that no output is unknown after the minimum resets
   ran on the RTL.
-- The window of the tile's shift power run is fixed by hand, and will not
-  follow a change of the testbench's shift run (tile run 04).
+- The hold-buffer share counts the cells that hold repair inserted. HB
+  delay cells under other names (port buffers that sizing shrank, setup
+  repair buffers) add 7.76% of the tile's cell area and 2.39% of the
+  column's, which would put the tile over the 8% limit if they counted
+  (sign-off run 02).
 - The droop monitor has no signal access (section 7.4).
 
 10. Hand-off Views
 ==================
 
-``make handoff`` writes the views of each level into ``build/handoff/tile``
-and ``build/handoff/column``. The rows below are completed with the files of
-the release run.
+``make handoff`` copies the views of each level into ``build/handoff/tile``
+and ``build/handoff/column`` and lists every file in
+``build/handoff/MANIFEST`` with its view, its corner or mode, the sign-off
+run that covers it and that run's verdict, the commit and its SHA-256
+checksum. The manifest step fails on a missing, empty or unlisted file, and
+when a handed-off GDS is not the one that its sign-off run read. None of
+these files is committed. The column's files are listed below, and the
+tile's have the same names with ``icu_tile`` and ``ir_tile``.
 
 .. table::
 
-   =================  ======================  ========================
-   View               ``build/handoff/tile``  ``build/handoff/column``
-   =================  ======================  ========================
-   GDS
-   LEF
-   Liberty SS
-   Liberty TT
-   Liberty FF
-   Verilog netlist
-   SPEF SS
-   SPEF TT
-   SPEF FF
-   SDC func
-   SDC shift
-   SDC capture
-   chain definitions
-   IR map func
-   IR map shift
-   MANIFEST
-   =================  ======================  ========================
+   =============================  ================================================  ==============
+   File                           View                                              Corner or mode
+   =============================  ================================================  ==============
+   ``icu_column.gds``             layout, tiles merged                              none
+   ``icu_column.lef``             abstract, keep-outs inside the obstructions       none
+   ``icu_column_slow.lib``        timing model, written with that corner alone      SS
+   ``icu_column_typical.lib``     timing model, written with that corner alone      TT
+   ``icu_column_fast.lib``        timing model, written with that corner alone      FF
+   ``icu_column.v``               final netlist, scan inserted                      none
+   ``icu_column_slow.spef``       parasitics                                        SS
+   ``icu_column_typical.spef``    parasitics                                        TT
+   ``icu_column_fast.spef``       parasitics                                        FF
+   ``icu_column_func.sdc``        constraints                                       func
+   ``icu_column_shift.sdc``       constraints                                       shift
+   ``icu_column_capture.sdc``     constraints                                       capture
+   ``icu_column.chains``          chain definitions                                 shift
+   ``ir_column_func_VDD.png``     static IR map, VDD                                func
+   ``ir_column_func_VSS.png``     static IR map, VSS                                func
+   ``ir_column_shift_VDD.png``    static IR map, VDD                                shift
+   ``ir_column_shift_VSS.png``    static IR map, VSS                                shift
+   ``icu_column_ir.txt``          worst drop of each rail, with its place           func and shift
+   =============================  ================================================  ==============
+
+Each line of the column's chain definitions gives one segment in shift
+order: scan-in pin, scan-out pin, flops, inversions, lockup latch (or
+``-``), shift clock, and then the cells in shift order. A ``# chain N``
+comment gives each chain's length. The shift clock of each segment is read
+from timing in shift mode, and ``make check-chains`` holds it to the groups
+of section 3. The tile's file has no clock field, and its header names
+``clk``, the tile's one clock. The scan shift simulation and the chain check
+read these same handed-off files.
+
+The kit has one set of RC rules, so the three SPEF files of a level hold
+the same parasitics, to rounding.

@@ -190,6 +190,24 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,657.6 (column), 1,549.7 (tile)
      - 040f2b9, c53c7c9
+   * - `sign-off 02 <signoff_02_closure.rst>`_, both levels
+     - SIGNOFF PASS, all four; goals judged; flat timing in shift
+     - +70.5 (column), +33.4 (tile)
+     - 0
+     - +8.4 (column), +7.7 (tile)
+     - 0
+     - 0
+     - 4,683.9 (column), 1,549.7 (tile)
+     - e2adc6f
+   * - `release 1.0 <release_1_0.rst>`_, both levels
+     - release bars passed, all four; hand-off views
+     - as sign-off 02
+     - 0
+     - as sign-off 02
+     - 0
+     - 0
+     - as sign-off 02
+     - e2adc6f
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved

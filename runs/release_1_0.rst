@@ -1,0 +1,68 @@
+==================
+Release 1.0 Record
+==================
+
+1. Runs
+=======
+
+Release 1.0 was built from a fresh clone of commit e2adc6f, beside the
+project's home folder so that the lock check applies, with an empty build
+folder. ``make signoff`` rebuilt both levels from RTL, ran the four sign-off
+configurations, wrote the hand-off views and ran the project's checks. The
+release bars of the four configurations were run on the same build with
+``signoff run ... --release``, each into its own folder under
+``build/release``, the tile's beside the column's layout flow and the
+column's beside the column's sign-off runs. The verdicts are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile-shift: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS column-func: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS column-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock check applied and passed in each run. The column's release runs
+were started with ``-j 6`` so that their timing sessions and those of the
+column's ``make signoff`` runs fitted in memory together; a first attempt
+without it ran the host out of memory (sign-off run 02, section 7).
+
+2. Figures
+==========
+
+The release runs gave the figures below, equal to those of the sign-off
+runs of the same build.
+
+.. table::
+
+   ====================================  ==============  ==============  ==============  ==============
+   Figure                                tile-func       tile-shift      column-func     column-shift
+   ====================================  ==============  ==============  ==============  ==============
+   setup slack func, SS (ps)             +33.4           +33.4           +70.5           +70.5
+   hold slack func, SS / FF (ps)         +30.4 / +7.7    +30.4 / +7.7    +35.2 / +8.4    +35.2 / +8.4
+   setup slack shift, SS (ps)            +180.3          +180.3          +409.4          +409.4
+   hold slack shift, SS / FF (ps)        +30.4 / +7.7    +30.4 / +7.7    +35.2 / +11.1   +35.2 / +11.1
+   power (mW)                            7.942           2.484           82.983          25.303
+   static IR drop (% of supply)          0.276           0.086           1.400           0.439
+   die area (um2)                        2,776.6         2,776.6         36,396.6        36,396.6
+   cell area (um2)                       1,549.7         1,549.7         4,683.9         4,683.9
+   instructions per cycle                20.000          20.000          20.000          20.000
+   ====================================  ==============  ==============  ==============  ==============
+
+
+3. Hand-off Views
+=================
+
+``make handoff`` ran in the same build after the sign-off runs; its manifest is summarized in the README and the integration notes.
+
+4. CI
+=====
+
+``.ci/run`` passed on a fresh clone of commit e2adc6f, with an empty HOME,
+in 5 min 36 s; the commits after it change documents alone.
+
+5. Open Items
+=============
+
+No sign-off item is open, and ``signoff/pending`` is empty. The open
+engineering items are those of the README's release section, each with
+its figure in sign-off run 02.
