@@ -52,7 +52,40 @@ runs of the same build.
 3. Hand-off Views
 =================
 
-``make handoff`` ran in the same build after the sign-off runs; its manifest is summarized in the README and the integration notes.
+``make handoff`` wrote 36 files, 18 for each level, into ``build/handoff``
+(GDS, LEF, Liberty at SS, TT and FF, the scan-inserted netlist, SPEF of each
+corner, SDC of func, shift and capture, the chain definitions, four IR maps
+and the worst drop of each rail), and ``build/handoff/MANIFEST`` with their
+checksums:
+
+.. code-block:: text
+
+   PASS  tile/icu_tile.gds is the build/flow_tile/views/icu_tile.gds that tile-func checked
+   PASS  column/icu_column.gds is the build/flow_column/icu_column.gds that column-func checked
+   RUN   column-func    SIGNOFF PASS
+   RUN   column-shift   SIGNOFF PASS
+   RUN   tile-func      SIGNOFF PASS
+   RUN   tile-shift     SIGNOFF PASS
+   handoff_manifest: 36 files at e2adc6fcdf29f123da960addc1a5ea44cd8d5e5a-dirty, build/handoff/MANIFEST
+
+The manifest names the release runs under ``build/release``: at the time it
+was written the column's two runs of ``make signoff`` were still running,
+so its run folder was pointed there, and the clone was marked dirty by that
+edit and by the flat timing script of commit 6111a92. The worst static drop
+of each rail, from the release runs, is listed below; the IR maps in
+``doc/images`` were drawn again from the same runs.
+
+.. table::
+
+   ======  =====  ============  ============  ===========  ===========
+   Level   Mode   VDD drop      VSS drop      Limit        Run
+   ======  =====  ============  ============  ===========  ===========
+   tile    func   0.276%        0.265%        0.5%         tile-func
+   tile    shift  0.085%        0.086%        0.5%         tile-shift
+   column  func   1.400%        1.318%        1.9%         column-func
+   column  shift  0.439%        0.431%        1.9%         column-shift
+   ======  =====  ============  ============  ===========  ===========
+
 
 4. CI
 =====

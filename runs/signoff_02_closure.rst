@@ -191,12 +191,18 @@ column's picture.
 
 ``make signoff`` ran on a fresh clone of commit e2adc6f with an empty build
 folder. The tile's two runs passed side by side. The column's two runs were
-then stopped by the host's out-of-memory killer, because the release runs
-of the same build had been started beside them, so the column's two
-configurations were run again by hand with the same commands and ``-j 4``,
-and the hand-off views and the checks followed in the same build. Both
-tile runs and the first column release run read the same databases. The
-release record gives the release bars.
+then stopped by the host's out-of-memory killer, because a release run of
+the same build had been started beside them, so the column's two
+configurations were run again by hand with the same commands and ``-j 4``.
+At landing these two had passed every check that had finished, slack,
+exceptions, constrained, LVS, IR drop and gate-level simulation among
+them, and were still running; their verdicts are not recorded. The
+column's release runs, whole runs with the release bars on the same
+databases, passed, and the verdicts below for the column are theirs. The
+checks ran in the same build: the floorplan check of the final tile, cell
+shares, keep-outs, channels, chains, the scan shift simulation and flat
+timing passed. ``make ir-maps`` was not run as its own step; ``make
+handoff`` drew the same maps from the release runs.
 
 .. code-block:: text
 
