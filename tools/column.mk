@@ -302,7 +302,9 @@ $(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/co
 
 # Parasitics come with each corner's view, netlist and abstract with the
 # slow one. The abstract gets the windows at its pins that the tile's got.
-$(COLUMN_VIEWS)/icu_column.v $(COLUMN_VIEWS)/icu_column_blocked.lef: $(COLUMN_VIEWS)/icu_column_slow.lib
+# The empty recipes make make look at these files' dates again once the slow
+# view is written, so that a new abstract remakes the windowed one.
+$(COLUMN_VIEWS)/icu_column.v $(COLUMN_VIEWS)/icu_column_blocked.lef: $(COLUMN_VIEWS)/icu_column_slow.lib ;
 
 $(COLUMN_VIEWS)/icu_column.lef: $(COLUMN_VIEWS)/icu_column_blocked.lef flow/column/pin_windows.tcl
 	tclsh flow/column/pin_windows.tcl icu_column $(TECH_LEF) $< $@
