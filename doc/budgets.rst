@@ -56,25 +56,32 @@ below.
 -----------
 
 At 58% the final cells need 2,667 um2 besides the 100 um2 keep-out, which
-at 2:1 gives 73.0 x 36.5 um. The outline is rounded up to an even number of
-rows, so that all eight tiles share one row parity in the column.
+at 2:1 gives 73.0 x 36.5 um. The first outline was rounded up to an even
+number of rows, so that all eight tiles share one row parity in the column,
+and gave 74.52 x 37.26 um (138 rows), at 58.4% on the final database.
+
+The re-split of the word budget (section 3.3) took 48.8 um2 of hold buffers
+out of the final tile, which then filled 56.6% of that outline. The outline
+was therefore derived again from the final cells and taps, 1,515 um2 at 58%
+and 2:1, which gives 73.65 x 36.83 um, and rounded to the nearest even number
+of rows (Sign-off Run 03).
 
 .. table::
 
    =================================  ================
    Figure                             Value
    =================================  ================
-   outline                            74.52 x 37.26 um
-   rows and sites                     138 x 1,380
+   outline                            73.44 x 36.72 um
+   rows and sites                     136 x 1,360
    core margin                        none
-   area less the keep-out             2,676.6 um2
-   utilization at placement           55.9%
-   utilization at the final database  58.4% (tile run 04)
+   area less the keep-out             2,596.7 um2
+   utilization at placement           57.7%
+   utilization at the final database  58.3%
    =================================  ================
 
-The synthesized cells fill 41.2% of the area less the keep-out, below the
+The synthesized cells fill 42.5% of the area less the keep-out, below the
 48% of the first plan, because that rule assumed 15 to 25% of growth where
-this tile grows by 40%. The outline is derived again if the final
+this tile grows by 37%. The outline is derived again if the final
 utilization lands outside 57% to 59%.
 
 1.4 Keep-out, rows and grid
@@ -142,16 +149,15 @@ the table below gives the need against the sites at each N.
    14  63.72 x 31.86  593 / 1,205  336 / 351       336 / 571         336 / 846
    16  66.96 x 33.48  675 / 1,280  384 / 378       384 / 616         384 / 891
    18  71.28 x 35.64  757 / 1,379  432 / 414       432 / 675         432 / 950
-   20  74.52 x 37.26  839 / 1,453  480 / 442       480 / 720         480 / 995
+   20  73.44 x 36.72  839 / 1,428  480 / 433       480 / 705         480 / 980
    ==  =============  ===========  ==============  ================  =========
 
 The east edge is the tightest. With two tracks a pin on M4 it cannot hold
 24N pins from N = 16 on, and a tile tall enough for it (39.2 um at N = 20)
 would finish near 52%. One track a pin on M4 holds the pins of every N from
-12 to 20 with half the sites to spare. The placed tile at N = 20 has 1,451
-north and south sites, 995 west and 722 east. The routed tile, whose pins
-keep a pitch from the supply straps' wide-metal spacing, has 1,438, 994 and
-721 (tile run 03).
+12 to 20 with a third of the sites to spare. The tile at N = 20, whose pins
+keep a pitch from the supply straps' wide-metal spacing (tile run 03), has
+1,412 north and south sites, 979 west and 706 east.
 
 3. Timing Budgets
 =================
@@ -217,10 +223,18 @@ may lead by the skew. The input budget is therefore
 which leaves 470 ps inside for the output path and 400 ps, setup included,
 for the input path. The same holds from the base's issue register to tile 0.
 
-For hold, each north and south output holds its bit 20 ps past the edge,
-which its clock-to-output and port buffer give at FF. The next tile, whose
-clock may lag by 20 ps, then sees no change before 0 ps, so its input
-minimum is 0 ps and tile-input hold is met inside the tile once.
+For hold, each north and south output holds its bit 40 ps past the edge.
+The next tile, whose clock may lag by 20 ps, then sees no change before
+20 ps, so its input minimum is 20 ps and tile-input hold is met inside the
+tile once. The word register's clock-to-output and port buffer hold the
+output 56 ps at FF, so the outputs meet their part without repair. The
+base's issue registers must hold tile 0's inputs alike, which the column's
+own hold repair sees through the tile's timing model.
+
+An earlier split asked the outputs for 20 ps and the inputs for 0 ps. It
+was as safe, but the tile then padded every input path for a change that
+can never come that early, and those paths took 92% of its hold buffers
+(Sign-off Run 03).
 
 The controls reach the column port through the side strip, so
 
@@ -236,8 +250,8 @@ falling edge, 500 ps in, so ``scan_up_out`` takes 300 ps and ``scan_up_in``
    ===========================================================  ========  ========
    Ports                                                        Max (ps)  Min (ps)
    ===========================================================  ========  ========
-   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570       0
-   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500       -20
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570       20
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500       -40
    ``scan_up_in``                                               770       0
    ``scan_up_out``                                              300       -20
    ``ctrl_west``, ``ctrl_east``                                 460       -10
@@ -266,8 +280,8 @@ are listed below.
    ===========================================================  ==============  ============
    Ports                                                        Shift (ps)      Capture (ps)
    ===========================================================  ==============  ============
-   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      4,570 / 0       4,570 / 0
-   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  4,500 / -20     4,500 / -20
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      4,570 / 20      4,570 / 20
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  4,500 / -40     4,500 / -40
    ``scan_up_in``                                               3,070 / 0       3,070 / 0
    ``scan_up_out``                                              2,000 / -1,270  2,000 / -20
    ``ctrl_west``, ``ctrl_east``                                 2,060 / -10     2,060 / -10

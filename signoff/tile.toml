@@ -55,22 +55,22 @@ load_ff = 2
 [[timing.port]]
 name     = ["rst_in", "in_valid*", "in_word*", "scan_down_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.57]
+input_ns = [0.02, 0.57]
 
 [[timing.port]]
 name     = ["rst_in", "in_valid*", "in_word*", "scan_down_in*"]
 modes    = ["shift", "capture"]
-input_ns = [0.0, 4.57]
+input_ns = [0.02, 4.57]
 
 [[timing.port]]
 name      = ["rst_out", "out_valid*", "out_word*", "scan_down_out*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.50]
+output_ns = [-0.04, 0.50]
 
 [[timing.port]]
 name      = ["rst_out", "out_valid*", "out_word*", "scan_down_out*"]
 modes     = ["shift", "capture"]
-output_ns = [-0.02, 4.50]
+output_ns = [-0.04, 4.50]
 
 # Up chains, which end in a lockup latch
 [[timing.port]]

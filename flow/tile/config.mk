@@ -25,8 +25,8 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES)
 
 # Outline and keep-out in um, derived in the budget document; the rows fill
 # the outline, with no core margin.
-export TILE_WIDTH         = 74.52
-export TILE_HEIGHT        = 37.26
+export TILE_WIDTH         = 73.44
+export TILE_HEIGHT        = 36.72
 export KEEPOUT_SIZE       = 10
 export DIE_AREA           = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA          = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
