@@ -249,8 +249,11 @@ none.
        database, which is 67% against 58%.
      - serious
      - The outline is sized from the measured growth: 74.52 x 37.26 um,
-       138 rows by 1,380 sites, 55.9% at placement and about 57.8% expected
-       at the final database (Specification, section Tile outline).
+       138 rows by 1,380 sites, first, at 58.4% on the final database. Once
+       the word budget's re-split had taken 48.8 um2 of hold buffers out of
+       the tile, it was derived again at 73.44 x 36.72 um, 136 rows by 1,360
+       sites, 57.7% at placement and 58.3% at the final database
+       (Specification, section Tile outline; Sign-off Run 03).
      - ``scripts/check_floorplan`` utilization, on the placed tile and the
        final database
    * - C-3
@@ -260,8 +263,8 @@ none.
        (39.2 um) would finish near 52%.
      - serious
      - Side pins take every M4 track and every second M6 track, which gives
-       721 sites on the east edge and 994 on the west with the pins clear of
-       the wide straps. The column's side pins follow the same rule
+       706 sites on the east edge and 979 on the west at the present 36.72 um
+       outline, with the pins clear of the wide straps. The column's side pins follow the same rule
        (Specification, section Pins).
      - ``scripts/check_floorplan`` pin sides and layers, and the router's
        DRC count on the routed tile for pin access
@@ -271,8 +274,8 @@ none.
        with the pins clear of the wide straps. The south edge carries 840
        pins in the same span.
      - none
-     - The edge holds its pins with 599 sites to spare, and every N from 12
-       to 20 fits (Budgets and Sizes, section Capacity as a function of N).
+     - At the present 73.44 um outline the span has 1,412 sites, and the
+       edge holds its pins with 573 to spare. Every N from 12 to 20 fits (Budgets and Sizes, section Capacity as a function of N).
      - ``scripts/check_floorplan`` pin sides and layers, in and out pairs
        aligned
    * - C-5
@@ -282,9 +285,11 @@ none.
      - minor
      - First, the column pins beside them moved to the nearest free track
        with channels of 30 rows (8.10 um). Detailed routing then could not
-       reach the off-track M6 pins (column run 06), so the channels narrow to
-       22 rows (5.94 um), which makes the tile pitch 160 rows, five 32-row
-       steps, and puts every tile's M6 pins on the column's tracks. The
+       reach the off-track M6 pins (column run 06), so the channel is the
+       narrowest that makes the tile pitch a whole number of 32-row steps:
+       22 rows (5.94 um) for that tile, and 24 rows (6.48 um) for the present
+       136-row tile, both with a tile pitch of 160 rows. Every tile's M6 pins
+       then lie on the column's tracks. The
        narrower channel still holds the pair muxes, the spine and the tile
        leaf buffers, against the 8 um that DR-14 planned (Column: Floorplan and Grid,
        section Up the stack).

@@ -6,7 +6,7 @@ The column stacks its eight tiles, all in R0, over the base, with a channel
 below each tile and a side strip on each side of the stack. Its outline is
 worked out by the flow from the tile's abstract, so a new tile outline gives a
 new column without edits. The rules and the figures below are those the
-floorplan scripts apply. Figures for the present tile (74.52 x 37.26 um, 20
+floorplan scripts apply. Figures for the present tile (73.44 x 36.72 um, 20
 channels) rest on the routed tile's hand-off views.
 
 The routed column is shown below with its tiles, channels, strips and clock
@@ -36,8 +36,8 @@ even row, so that the side pins meet the column's tracks and the tile's first
 row has the orientation of the column row beside it. The least such step is
 32 rows (8.64 um, with rows of 0.27 um, M4 of 0.048 um and M6 of 0.064 um).
 The channel is the narrowest of 22 to 37 rows (5.94 to 9.99 um) that makes
-the tile pitch a whole number of steps. For the present tile of 138 rows it
-is 22 rows, and the tile pitch of 160 rows is five steps.
+the tile pitch a whole number of steps. For the present tile of 136 rows it
+is 24 rows, and the tile pitch of 160 rows is five steps.
 
 Where none fits, the step falls back to 8 rows (2.16 um), which keeps rows
 and M4 in line but not M6. The router then cannot reach the tiles' M6 side
@@ -78,11 +78,11 @@ to north.
    ===============  ======  ============  ========================================
    Region           Rows    Height (um)   Contents
    ===============  ======  ============  ========================================
-   base             298     80.46         base logic, root and APB clock muxes
-   channel (x8)     22      5.94          pair muxes, spine and tile leaf buffers
-   tile (x8)        138     37.26         tile, with a strip on each side
+   base             296     79.92         base logic, root and APB clock muxes
+   channel (x8)     24      6.48          pair muxes, spine and tile leaf buffers
+   tile (x8)        136     36.72         tile, with a strip on each side
    top margin       10      2.70          chain turns above tile 7
-   column           1,588   428.76        84.888 um wide
+   column           1,586   428.22        83.808 um wide
    ===============  ======  ============  ========================================
 
 Rows stop one halo short of each tile (9 sites across, one row up and down),
@@ -144,8 +144,8 @@ wide metal. The edges are listed below.
 Within a channel, ``fetch_valid[c]`` and each bit of ``fetch_word`` take the
 x and layer of the tile 0 input that they feed, so the intake, queue and issue
 registers of a bit share one column of the base, and ``fetch_credit[c]``
-follows the channel's last word bit. At the present tile 637 of the 820 pins
-lie exactly under their tile pin, and the rest within 0.48 um, where a supply
+follows the channel's last word bit. At the present tile 633 of the 820 pins
+lie exactly under their tile pin, and the rest within 0.453 um, where a supply
 strap or a credit pin takes the track. Pins on one layer keep two tracks apart,
 but on the side edges M4 pins take every track, as at the tile.
 
@@ -162,9 +162,9 @@ the only place beside the tiles where the rails can climb.
    Layer    Width (um)         Gap (um)     Pitch (um)   Placement
    =======  =================  ===========  ===========  ============================================
    M1, M2   0.018              rows         0.54         rails in the base, channels and strips
-   M5       0.120              0.072        5.328        pairs over the base, channels and strips
+   M5       0.120              0.072        5.280        pairs over the base, channels and strips
    M6       0.288              0.096        5.40         in line with every tile's M6 supply pins
-   M7       0.544              0.544        5.376        over the whole column, tiles and keep-outs
+   M7       0.544              0.544        5.248        over the whole column, tiles and keep-outs
    M8       1.600              1.000        5.20         over the whole column
    M9       12 x 16 pads       VDD, VSS     50.0         2 x 9 pads of five 1.6 um fingers, centred,
                                                          nets alternating
@@ -260,7 +260,7 @@ from its centre.
    ====================  ============  ==========================  ====================================
    Cell                  Master        Place                       Drives
    ====================  ============  ==========================  ====================================
-   spine root            BUFx16f       beside the root mux         the climb, 86 um up and 31 um east
+   spine root            BUFx16f       beside the root mux         the climb, 86 um up and 30 um east
    spine climb           BUFx16f       channel below tile 1        the centre, 86 um up
    spine centre          BUFx16f       channel below tile 3        both branches, 86 um down and up
    lower, upper branch   BUFx12        channels below tiles 1, 5   two pair muxes, 43 um down and up

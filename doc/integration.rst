@@ -18,7 +18,7 @@ figure.
 1. Outline and Placement
 ========================
 
-The outline is 84.888 x 428.76 um, long north to south. Places in this
+The outline is 83.808 x 428.22 um, long north to south. Places in this
 document are in um from the column's origin, its southwest corner, as in the
 LEF and DEF. The regions are listed below from south to north.
 
@@ -27,21 +27,21 @@ LEF and DEF. The regions are listed below from south to north.
    ====================  =================================  =================================================
    Region                y (um)                             Contents
    ====================  =================================  =================================================
-   base                  0 to 80.46                         base logic, root and APB clock multiplexers
-   channel below tile k  80.46 + 43.20k to 86.40 + 43.20k   pair multiplexers, clock spine, tile leaf buffers
-   tile k (k = 0 to 7)   86.40 + 43.20k to 123.66 + 43.20k  tile from x = 5.184 to 79.704, a side strip on
+   base                  0 to 79.92                         base logic, root and APB clock multiplexers
+   channel below tile k  79.92 + 43.20k to 86.40 + 43.20k   pair multiplexers, clock spine, tile leaf buffers
+   tile k (k = 0 to 7)   86.40 + 43.20k to 123.12 + 43.20k  tile from x = 5.184 to 78.624, a side strip on
                                                             each side
-   top margin            426.06 to 428.76                   chain turns above tile 7
+   top margin            425.52 to 428.22                   chain turns above tile 7
    ====================  =================================  =================================================
 
-Each tile is 74.52 x 37.26 um, placed in R0, and the channels are 5.94 um.
+Each tile is 73.44 x 36.72 um, placed in R0, and the channels are 6.48 um.
 The fetch unit is placed south of the column, the slices of tile k beside
 tile k on the west and east, and the chip's APB bridge and test controller
 reach the west edge of the base. The column's LEF blocks each layer that the
 column uses over the whole outline, with a window at each signal pin, so the
 chip routes no signal over the column.
 
-The column's origin lies 17.444 um west and 14.38 um south of a VDD bump of
+The column's origin lies 16.904 um west and 14.11 um south of a VDD bump of
 the chip's 50 um grid (section 6.2). Mirroring the column east to west swaps
 the nets of its pads on that grid, while mirroring it north to south does
 not.
@@ -92,10 +92,10 @@ The south edge carries the ports below, from west to east.
    =================  ======================  =======================================
    ``clk``            west end                clock
    ``rst_n``          beside ``clk``          asynchronous, 1,000 to its synchronizer
-   channels 0 to 9    5.80 to 36.5            inputs 450 / 0, credits 450 / 0
-   ``sync_notify``    about 36.6              550 / 0
+   channels 0 to 9    5.805 to 36.012         inputs 450 / 0, credits 450 / 0
+   ``sync_notify``    36.045                  550 / 0
    ``sync_ready``     beside ``sync_notify``  450 / 0
-   channels 10 to 19  38.35 to 69.2           inputs 450 / 0, credits 450 / 0
+   channels 10 to 19  37.413 to 68.028        inputs 450 / 0, credits 450 / 0
    =================  ======================  =======================================
 
 Channel c takes ``fetch_valid[c]``, then ``fetch_word[40c]`` to
@@ -103,9 +103,9 @@ Channel c takes ``fetch_valid[c]``, then ``fetch_word[40c]`` to
 takes the x of the tile 0 input that it feeds, so the intake, queue and
 issue registers of a bit share one column of the base, and the credit pin
 follows the channel's last word bit. The sync pins sit under tile 0's clock
-pin, between the west-bound and east-bound channels. In the final layout 637
+pin, between the west-bound and east-bound channels. In the final layout 633
 of the 820 valid and word pins lie exactly under their tile pin, and the
-rest within 0.48 um, where a supply strap or a credit pin takes the track
+rest within 0.453 um, where a supply strap or a credit pin takes the track
 (Floorplan and Grid, section Pins). The span of each channel is listed below
 at tile 0's south edge and at the column's.
 
@@ -114,33 +114,33 @@ at tile 0's south edge and at the column's.
    =======  ================  ====================
    Channel  Tile x (um)       Column x (um), about
    =======  ================  ====================
-   0        0.621 to 3.420    5.80 to 8.60
-   1        3.501 to 6.669    8.69 to 11.85
-   2        6.741 to 9.549    11.93 to 14.73
-   3        9.621 to 12.861   14.80 to 18.05
-   4        12.876 to 15.741  18.06 to 20.93
-   5        15.756 to 18.981  20.94 to 24.17
-   6        19.068 to 22.236  24.25 to 27.42
-   7        22.332 to 25.116  27.52 to 30.30
-   8        25.212 to 28.413  30.40 to 33.60
-   9        28.485 to 31.308  33.67 to 36.49
-   10       33.165 to 35.973  38.35 to 41.16
-   11       36.045 to 39.228  41.23 to 44.41
-   12       39.324 to 42.108  44.51 to 47.29
-   13       42.204 to 45.405  47.39 to 50.59
-   14       45.468 to 48.285  50.65 to 53.47
-   15       48.357 to 51.564  53.54 to 56.75
-   16       51.660 to 54.828  56.84 to 60.01
-   17       54.909 to 57.708  60.09 to 62.89
-   18       57.789 to 61.020  62.97 to 66.20
-   19       61.029 to 63.900  66.21 to 69.08
+   0        0.621 to 3.357    5.80 to 8.54
+   1        3.420 to 6.597    8.61 to 11.78
+   2        6.636 to 9.420    11.85 to 14.60
+   3        9.477 to 12.588   14.70 to 17.77
+   4        12.684 to 15.453  17.87 to 20.64
+   5        15.525 to 18.684  20.71 to 23.98
+   6        18.765 to 21.501  24.06 to 26.68
+   7        21.573 to 24.732  26.76 to 29.92
+   8        24.813 to 27.948  30.00 to 33.13
+   9        28.044 to 30.789  33.23 to 35.97
+   10       32.229 to 35.397  37.41 to 40.58
+   11       35.436 to 38.565  40.65 to 43.75
+   12       38.652 to 41.436  43.84 to 46.62
+   13       41.517 to 44.613  46.70 to 50.17
+   14       44.700 to 47.484  50.27 to 52.67
+   15       47.565 to 50.700  52.75 to 55.88
+   16       50.796 to 53.541  55.99 to 58.73
+   17       53.613 to 56.748  58.80 to 61.93
+   18       56.844 to 59.589  62.03 to 64.77
+   19       60.060 to 62.829  65.24 to 68.01
    =======  ================  ====================
 
 2.3 West edge of the base
 -------------------------
 
 The west edge of the base carries 105 ports, spread evenly from y = 0.54 to
-79.92 um, about 0.76 um apart, on M4 and M6. They are listed below from
+79.38 um, about 0.75 um apart, on M4 and M6. They are listed below from
 south to north, with their places to about 0.5 um. The LEF gives the place
 of each pin.
 
@@ -151,15 +151,15 @@ of each pin.
    ==================================  =============  =======================================
    ``pclk``                            0.9            clock
    ``presetn``                         1.7            asynchronous, 1,000 to its synchronizer
-   ``psel``, ``penable``, ``pwrite``   2.4 to 4.0     5,000 / 0 against ``pclk``
-   ``paddr[0]`` to ``paddr[11]``       4.7 to 13.0    5,000 / 0 against ``pclk``
-   ``pwdata[0]`` to ``pwdata[31]``     13.8 to 37.2   5,000 / 0 against ``pclk``
-   ``prdata[0]`` to ``prdata[31]``     38.0 to 61.4   5,000 / 0 against ``pclk``
-   ``pready``, ``pslverr``             62.1 to 62.9   5,000 / 0 against ``pclk``
-   ``test_mode``, ``scan_en``          63.7 to 64.4   static (section 5.2)
-   ``test_clk0`` to ``test_clk3``      65.2 to 67.4   clocks
-   ``scan_in[0]`` to ``scan_in[7]``    68.2 to 73.5   500 / 0 against ``clk``
-   ``scan_out[0]`` to ``scan_out[7]``  74.2 to 79.5   500 / 0 against ``clk``
+   ``psel``, ``penable``, ``pwrite``   2.4 to 3.9     5,000 / 0 against ``pclk``
+   ``paddr[0]`` to ``paddr[11]``       4.7 to 12.9    5,000 / 0 against ``pclk``
+   ``pwdata[0]`` to ``pwdata[31]``     13.6 to 36.9   5,000 / 0 against ``pclk``
+   ``prdata[0]`` to ``prdata[31]``     37.6 to 60.9   5,000 / 0 against ``pclk``
+   ``pready``, ``pslverr``             61.6 to 62.4   5,000 / 0 against ``pclk``
+   ``test_mode``, ``scan_en``          63.2 to 63.9   static (section 5.2)
+   ``test_clk0`` to ``test_clk3``      64.7 to 66.9   clocks
+   ``scan_in[0]`` to ``scan_in[7]``    67.7 to 72.9   500 / 0 against ``clk``
+   ``scan_out[0]`` to ``scan_out[7]``  73.7 to 78.9   500 / 0 against ``clk``
    ==================================  =============  =======================================
 
 The scan ports idle in func and take half the core cycle there.
@@ -179,8 +179,8 @@ beside tile k are listed below.
    ====  =====================================  ===================================  ===================
    Side  Bits beside tile k                     y (um)                               Budget in func (ps)
    ====  =====================================  ===================================  ===================
-   west  ``ctrl_west[480k]`` to ``[480k+479]``  86.988 + 43.20k to 123.036 + 43.20k  400 / 0
-   east  ``ctrl_east[480k]`` to ``[480k+479]``  86.940 + 43.20k to 113.052 + 43.20k  400 / 0
+   west  ``ctrl_west[480k]`` to ``[480k+479]``  86.988 + 43.20k to 122.512 + 43.20k  400 / 0
+   east  ``ctrl_east[480k]`` to ``[480k+479]``  86.940 + 43.20k to 112.528 + 43.20k  400 / 0
    ====  =====================================  ===================================  ===================
 
 In shift the controls of tile k are timed against the test clock of its
@@ -197,16 +197,16 @@ they lie 86.40 + 43.20k um higher.
    =======  ==========  ================  ================
    Slice j  Bits        West y (um)       East y (um)
    =======  ==========  ================  ================
-   0        0 to 47     0.588 to 4.112    0.540 to 3.132
-   1        48 to 95    4.188 to 7.788    3.216 to 5.648
-   2        96 to 143   7.836 to 11.340   5.724 to 8.364
-   3        144 to 191  11.436 to 14.940  8.460 to 10.896
-   4        192 to 239  15.036 to 18.636  10.956 to 13.644
-   5        240 to 287  18.732 to 22.188  13.692 to 16.188
-   6        288 to 335  22.284 to 25.788  16.208 to 18.896
-   7        336 to 383  25.872 to 29.532  18.924 to 21.420
-   8        384 to 431  29.584 to 33.084  21.456 to 24.156
-   9        432 to 479  33.180 to 36.636  24.204 to 26.652
+   0        0 to 47     0.588 to 4.044    0.540 to 3.088
+   1        48 to 95    4.112 to 7.692    3.132 to 5.532
+   2        96 to 143   7.740 to 11.100   5.628 to 8.220
+   3        144 to 191  11.196 to 14.748  8.268 to 10.668
+   4        192 to 239  14.800 to 18.384  10.764 to 13.392
+   5        240 to 287  18.444 to 21.804  13.452 to 15.852
+   6        288 to 335  21.852 to 25.452  15.900 to 18.512
+   7        336 to 383  25.500 to 29.100  18.588 to 20.988
+   8        384 to 431  29.196 to 32.528  21.036 to 23.676
+   9        432 to 479  32.604 to 36.112  23.724 to 26.128
    =======  ==========  ================  ================
 
 2.5 Tile pins
@@ -214,7 +214,7 @@ they lie 86.40 + 43.20k um higher.
 
 The chip does not connect the tile, whose views come with the column's for
 flat timing and the IR maps. The tile's pins are listed below as its LEF
-places them (tile run 04), with x for north and south pins and y for side
+places them (sign-off run 03), with x for north and south pins and y for side
 pins. North and south pins use every second M3 and M5 track, and bit i of
 ``in_*`` and ``out_*`` lies at the same x on both edges. The span of each
 channel is given in section 2.2.
@@ -224,16 +224,16 @@ channel is given in section 2.2.
    ==============================================  =====  ==================  ==================
    Ports                                           Edges  Place (um)          Layers
    ==============================================  =====  ==================  ==================
-   ``in_*`` and ``out_*`` of channels 0 to 9       S, N   x 0.621 to 31.308   M3, M5
-   ``clk``                                         S      x 31.365            M3
-   ``rst_in``, ``rst_out``                         S, N   x 31.437            M3
-   ``scan_en_in``, ``scan_en_out``                 S, N   x 31.509            M3
-   ``test_mode_in``, ``test_mode_out``             S, N   x 31.596            M5
-   ``scan_up_in``, ``scan_up_out`` [0] to [7]      S, N   x 31.653 to 32.157  M3
-   ``scan_down_out``, ``scan_down_in`` [0] to [7]  S, N   x 32.229 to 33.093  M3, M5
-   ``in_*`` and ``out_*`` of channels 10 to 19     S, N   x 33.165 to 63.900  M3, M5
-   ``ctrl_west[0]`` to ``[479]``                   W      y 0.588 to 36.636   M4 (362), M6 (118)
-   ``ctrl_east[0]`` to ``[479]``                   E      y 0.540 to 26.652   M4 (365), M6 (115)
+   ``in_*`` and ``out_*`` of channels 0 to 9       S, N   x 0.621 to 30.789   M3, M5
+   ``clk``                                         S      x 30.861            M3
+   ``rst_in``, ``rst_out``                         S, N   x 30.924            M5
+   ``scan_en_in``, ``scan_en_out``                 S, N   x 31.005            M3
+   ``test_mode_in``, ``test_mode_out``             S, N   x 31.077            M3
+   ``scan_up_in``, ``scan_up_out`` [0] to [7]      S, N   x 31.116 to 31.596  M3, M5
+   ``scan_down_out``, ``scan_down_in`` [0] to [7]  S, N   x 31.692 to 32.172  M3, M5
+   ``in_*`` and ``out_*`` of channels 10 to 19     S, N   x 32.229 to 62.829  M3, M5
+   ``ctrl_west[0]`` to ``[479]``                   W      y 0.588 to 36.112   M4 (351), M6 (129)
+   ``ctrl_east[0]`` to ``[479]``                   E      y 0.540 to 26.128   M4 (366), M6 (114)
    ==============================================  =====  ==================  ==================
 
 North pins stay west of the keep-out and east pins below it. The tile's
@@ -246,8 +246,8 @@ Timing Budgets).
    ===========================================================  =========  ==============  ===========
    Ports                                                        Func       Shift           Capture
    ===========================================================  =========  ==============  ===========
-   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570 / 0    4,570 / 0       4,570 / 0
-   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500 / -20  4,500 / -20     4,500 / -20
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570 / 20   4,570 / 20      4,570 / 20
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500 / -40  4,500 / -40     4,500 / -40
    ``scan_up_in``                                               770 / 0    3,070 / 0       3,070 / 0
    ``scan_up_out``                                              300 / -20  2,000 / -1,270  2,000 / -20
    ``ctrl_west``, ``ctrl_east``                                 460 / -10  2,060 / -10     2,060 / -10
@@ -558,9 +558,9 @@ alone.
    Layer   Width (um)    Pitch (um)  Use
    ======  ============  ==========  ================================================
    M1, M2  0.018         0.54        rails along the rows
-   M5      0.120         5.328       pairs over the base, channels and strips
+   M5      0.120         5.280       pairs over the base, channels and strips
    M6      0.288         5.40        straps, and the tile's supply pins
-   M7      0.544         5.376       pairs over the whole column, tiles and keep-outs
+   M7      0.544         5.248       pairs over the whole column, tiles and keep-outs
                                      included
    M8      1.600         5.20        straps over the whole column
    M9      12 x 16 pads  50.0        bump pads, VDD and VSS alternating
@@ -578,17 +578,17 @@ listed below.
 .. table::
 
    ===  ======  =============  =============
-   Row  y (um)  x = 17.444 um  x = 67.444 um
+   Row  y (um)  x = 16.904 um  x = 66.904 um
    ===  ======  =============  =============
-   0    14.38   VDD            VSS
-   1    64.38   VSS            VDD
-   2    114.38  VDD            VSS
-   3    164.38  VSS            VDD
-   4    214.38  VDD            VSS
-   5    264.38  VSS            VDD
-   6    314.38  VDD            VSS
-   7    364.38  VSS            VDD
-   8    414.38  VDD            VSS
+   0    14.11   VDD            VSS
+   1    64.11   VSS            VDD
+   2    114.11  VDD            VSS
+   3    164.11  VSS            VDD
+   4    214.11  VDD            VSS
+   5    264.11  VSS            VDD
+   6    314.11  VDD            VSS
+   7    364.11  VSS            VDD
+   8    414.11  VDD            VSS
    ===  ======  =============  =============
 
 6.3 Load
@@ -659,7 +659,7 @@ runs and come with the hand-off views.
 ---------
 
 Each tile keeps out 10 x 10 um at its northeast corner for a supply droop
-monitor, from (64.52, 27.26) to (74.52, 37.26) um in the tile. The eight
+monitor, from (63.44, 26.72) to (73.44, 36.72) um in the tile. The eight
 areas in the column are listed below.
 
 .. table::
@@ -667,14 +667,14 @@ areas in the column are listed below.
    ====  ================  ================
    Tile  x (um)            y (um)
    ====  ================  ================
-   0     69.704 to 79.704  113.66 to 123.66
-   1     69.704 to 79.704  156.86 to 166.86
-   2     69.704 to 79.704  200.06 to 210.06
-   3     69.704 to 79.704  243.26 to 253.26
-   4     69.704 to 79.704  286.46 to 296.46
-   5     69.704 to 79.704  329.66 to 339.66
-   6     69.704 to 79.704  372.86 to 382.86
-   7     69.704 to 79.704  416.06 to 426.06
+   0     68.624 to 78.624  113.12 to 123.12
+   1     68.624 to 78.624  156.32 to 166.32
+   2     68.624 to 78.624  199.52 to 209.52
+   3     68.624 to 78.624  242.72 to 252.72
+   4     68.624 to 78.624  285.92 to 295.92
+   5     68.624 to 78.624  329.12 to 339.12
+   6     68.624 to 78.624  372.32 to 382.32
+   7     68.624 to 78.624  415.52 to 425.52
    ====  ================  ================
 
 The LEF blocks each layer over the whole outline and does not show the
@@ -704,7 +704,7 @@ The DEF gives the drawn shapes.
    Layer  Straps over each area
    =====  ==========================================================================
    M7     two pairs of a VDD and a VSS strap, each 0.544 um wide and 0.544 um apart,
-          at x = 71.421 to 73.053 um and 76.797 to 78.429 um
+          at x = 69.485 to 71.117 um and 74.733 to 76.365 um
    M8     horizontal straps 1.6 um wide and 1 um apart, on a 5.20 um pitch
    M9     two fingers of the east pad of rows 2, 3, 4 and 8, over the areas of
           tiles 0, 1, 2 and 7

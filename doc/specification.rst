@@ -398,11 +398,11 @@ tile-place`` at commit 61d4dc1, except the final utilization, which
    placed instances                            10,095 (2,604 port buffers)
    placed cell area                            1,482.7 um2
    taps                                        488 (14.2 um2)
-   outline                                     74.52 x 37.26 um, 2:1
-   rows and sites                              138 x 1,380
-   area less the keep-out                      2,676.6 um2
-   utilization at placement                    55.9%
-   utilization at the final database           58.4%
+   outline                                     73.44 x 36.72 um, 2:1
+   rows and sites                              136 x 1,360
+   area less the keep-out                      2,596.7 um2
+   utilization at placement                    57.7%
+   utilization at the final database           58.3%
    setup WNS and TNS at SS, before the tree    +245.5 ps, 0
    hold WNS at FF                              +2.0 ps
    ==========================================  ===============================
@@ -433,27 +433,27 @@ the column are listed below from south to north.
    ===============  ==========  =============  ===================================================
    Region           Rows        Height (um)    Contents
    ===============  ==========  =============  ===================================================
-   base             298         80.46          intake on the south, issue registers on the north,
+   base             296         79.92          intake on the south, issue registers on the north,
                                                APB and clock multiplexers on the west
-   channel (x8)     22 each     5.94 each      below each tile, pair multiplexers, clock spine
-   tile (x8)        138 each    37.26 each     one tile, with a strip on each side
+   channel (x8)     24 each     6.48 each      below each tile, pair multiplexers, clock spine
+   tile (x8)        136 each    36.72 each     one tile, with a strip on each side
    top margin       10          2.70           chain turns
-   column           1,588       428.76         84.888 um wide
+   column           1,586       428.22         83.808 um wide
    ===============  ==========  =============  ===================================================
 
 The column is the tile width plus two side strips of 96 sites (5.184 um). Tile
 halos are 0.486 um across and 0.27 um up and down, which leaves 87 sites of row
 in each strip, room for 16 of the smallest buffers per row. The strips hold one
 buffer per ``ctrl_*`` port, 480 on each side of a tile and 7,680 in all.
-Channels are 5.94 um, within the 10 um allowed. Each region is a whole number
+Channels are 6.48 um, within the 10 um allowed. Each region is a whole number
 of rows.
 
 The base is sized for 58% at the final database from the column synthesis at
 N = 20 (15,089 cells, 6,660 flip-flops, 2,733 um2), as derived in Floorplan and
-Grid (section Base). It is 80.46 um tall against the plan's 50 um, because the
+Grid (section Base). It is 79.92 um tall against the plan's 50 um, because the
 column is narrower than planned, and ends where tile 0 falls on the 32-row
 step that keeps the column's M4 and M6 tracks in line with the tile's. The
-channels of 22 rows make the tile pitch five such steps, so every tile's M6
+channels of 24 rows make the tile pitch five such steps, so every tile's M6
 side pins lie on the column's tracks (Floorplan and Grid, section Up the
 stack).
 
@@ -472,7 +472,7 @@ keep-out, and north pins west of it. South pins keep to the span of the north
 pins, although the south edge has no keep-out.
 
 The plan gave every pin two tracks. At the outline of section 7.1 the east edge
-then holds 442 pins below the keep-out against the 480 that N = 20 needs, and a
+then holds 433 pins below the keep-out against the 480 that N = 20 needs, and a
 tile tall enough for them (39.2 um) would finish near 52%. Side pins therefore
 take every M4 track. The column's side pins beside the tiles follow the same
 rule. Every pin also keeps a pitch and a width clear of the supply straps on
@@ -485,10 +485,10 @@ are listed below against the sites of each edge.
    =====  ===========  ============  ==========================================  =======
    Edge   Pins needed  Pins, N = 20  Layers                                      Sites
    =====  ===========  ============  ==========================================  =======
-   north  41N + 19     839           M3 and M5, every second track               1,438
-   south  41N + 20     840           M3 and M5, every second track               1,438
-   west   24N          480           M4 every track, M6 every second track       994
-   east   24N          480           M4 every track, M6 every second track       721
+   north  41N + 19     839           M3 and M5, every second track               1,412
+   south  41N + 20     840           M3 and M5, every second track               1,412
+   west   24N          480           M4 every track, M6 every second track       979
+   east   24N          480           M4 every track, M6 every second track       706
    =====  ===========  ============  ==========================================  =======
 
 The capacity of each edge as a function of N is given in Budgets and Sizes
