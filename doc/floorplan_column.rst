@@ -354,57 +354,57 @@ are estimates.
 11.2 Routed column
 ------------------
 
-The routed column of column run 11 (the layout of commit 0b319b6) gave the
-figures below. Cell figures are ``make check-cells LEVEL=column``'s, routing
-figures the flow's logs', and clock arrivals ``make flat-timing``'s, on the
-final netlists with extracted wires, each tile's under its instance.
+The routed column of sign-off run 03, with the tile of 73.44 x 36.72 um,
+gave the figures below. Cell figures are ``make check-cells LEVEL=column``'s,
+routing figures the flow's logs', and clock arrivals ``make flat-timing``'s,
+on the final netlists with extracted wires, each tile's under its instance.
 
 .. table::
 
    ==========================================  =========================
    Figure                                      Value
    ==========================================  =========================
-   die                                         84.888 x 428.76 um
-   cells, without taps, fill and tiles         32,596
-   cell area                                   4,657.6 um2
-   hold buffers                                3,459, 5.12% of the area
-   SLVT cells                                  0.90%
+   die                                         83.808 x 428.22 um
+   cells, without taps, fill and tiles         29,560
+   cell area                                   4,443.2 um2
+   hold buffers                                4,304, 6.55% of the area
+   SLVT cells                                  0.40%
    global route overflow                       0
    detailed route violations                   0
-   wire length                                 241,276 um
-   base mean clock arrival, SS and FF          452.5, 236.4 ps
-   tile mean clock arrival, SS                 444.8 to 456.0 ps
-   tile mean clock arrival, FF                 256.7 to 267.2 ps
+   wire length                                 236,713 um
+   base mean clock arrival, SS and FF          465.9, 247.7 ps
+   tile mean clock arrival, SS                 446.8 to 455.7 ps
+   tile mean clock arrival, FF                 259.6 to 268.1 ps
    chains                                      3,200 to 3,217 flops
    ==========================================  =========================
 
-The tiles' registers are clocked within 8 ps of the base's mean at SS and
-20 to 31 ps after it at FF. The upper tile of each pair arrives about 10 ps
-after the lower one.
+The tiles' registers are clocked 10 to 19 ps before the base's mean at SS
+and 12 to 20 ps after it at FF. The upper tile of each pair arrives about
+8 ps after the lower one.
 
 11.3 Sign-off
 -------------
 
-The whole sign-off runs of the column in func and shift (column run 11, at
-commit fb0f8ac) both ended in SIGNOFF PASS, with the figures below.
+The whole sign-off runs of the column in func and shift (sign-off run 03)
+both ended in SIGNOFF PASS, with the figures below.
 
 .. table::
 
    ==========================================  =======================
    Figure                                      Value
    ==========================================  =======================
-   setup slack, worst mode and corner          +72.1 ps
-   hold slack, worst mode and corner           +7.8 ps
-   port register skew, clk at SS               3.6 ps of 50 ps
-   clock pin slew at TT                        27.1 ps of 60 ps
-   power, sustained run at TT                  82.95 mW
-   power, shift run at TT                      25.30 mW
-   static drop in func, VDD and VSS            1.395%, 1.312% of 1.9%
-   static drop in shift, VDD and VSS           0.439%, 0.430% of 1.9%
-   cell area                                   4,657.6 um2
-   wire length                                 241,277 um
+   setup slack, worst mode and corner          +23.6 ps
+   hold slack, worst mode and corner           +9.4 ps
+   port register skew, clk                     23.0 ps of 50 ps
+   clock pin slew at TT                        26.4 ps of 60 ps
+   power, sustained run at TT                  79.96 mW
+   power, shift run at TT                      23.98 mW
+   static drop in func, VDD and VSS            1.411%, 1.344% of 1.9%
+   static drop in shift, VDD and VSS           0.443%, 0.401% of 1.9%
+   cell area                                   4,443.2 um2
+   wire length                                 236,713 um
    ==========================================  =======================
 
 These figures rest on the tile's timing views. Flat timing across both
-levels, a check of its own, gave an inter-tile skew of 11.2 ps at SS and
-10.5 ps at FF, and hold between registers of +4.4 ps at FF.
+levels, a check of its own, gave an inter-tile skew of 8.9 ps at SS and
+8.5 ps at FF, and hold between registers of +4.4 ps at FF.
