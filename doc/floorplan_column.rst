@@ -395,7 +395,7 @@ both ended in SIGNOFF PASS, with the figures below.
    ==========================================  =======================
    setup slack, worst mode and corner          +23.6 ps
    hold slack, worst mode and corner           +9.4 ps
-   port register skew, clk                     23.0 ps of 50 ps
+   port register skew, clk at SS               9.4 ps of 50 ps
    clock pin slew at TT                        26.4 ps of 60 ps
    power, sustained run at TT                  79.96 mW
    power, shift run at TT                      23.98 mW

@@ -384,9 +384,11 @@ and its scan flip-flops and port buffers grew the synthesized area by 34% at
 placement. The outline is therefore sized from the measured growth, and the
 48% rule is dropped. Under that rule the same growth would finish near 67%.
 
-The tile figures at N = 20 are listed below. They come from ``make
-tile-place`` at commit 61d4dc1, except the final utilization, which
-``make check-floorplan-final`` measured on the final tile (tile run 04).
+The tile figures at N = 20 are listed below. The cell and timing figures
+come from ``make tile-place`` at commit 61d4dc1, on the first outline. The
+outline, its area and both utilizations are those of the outline derived
+again in sign-off run 03, as ``make check-floorplan`` and ``make
+check-floorplan-final`` measured them.
 
 .. table::
 

@@ -208,6 +208,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - as sign-off 02
      - e2adc6f
+   * - `sign-off 03 <signoff_03_word_budget.rst>`_, both levels
+     - SIGNOFF PASS, all four; word budget split, tile outline derived again
+     - +23.6 (column), +32.0 (tile)
+     - 0
+     - +9.4 (column), +7.1 (tile)
+     - 0
+     - 0
+     - 4,443.2 (column), 1,501.0 (tile)
+     - 408a604
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
