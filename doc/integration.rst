@@ -12,9 +12,9 @@ interface specification, and the structure and timing in the specification.
 
 The figures here are those of sign-off run 03, which rebuilt both levels
 after release 1.0 (commit e2adc6f) with a new tile outline and a new split
-of the tile's word hold budget. Its hand-off views supersede those of
-release 1.0. No release run (the sign-off command with its release bars)
-has been made on this layout.
+of the tile's word hold budget. Release 1.1 (commit 408a604) is that
+layout, whose release bars passed on the same build, and its hand-off
+views supersede those of release 1.0.
 
 1. Outline and Placement
 ========================
@@ -744,11 +744,10 @@ are listed below with their results in sign-off run 03.
 
 Sign-off run 03 rebuilt both levels from RTL on a fresh clone of commit
 408a604 with an empty build folder (``make signoff``), ran the four
-configurations and wrote the hand-off views from that build. Release 1.0
-had passed all four configurations and their release bars on the earlier
-layout. The
-tile's power in the column's runs is read from the tile's own runs of the
-same build.
+configurations and wrote the hand-off views from that build. The release
+bars of all four then passed on the same build, which makes it release 1.1.
+The tile's power in the column's runs is read from the tile's own runs of
+the same build.
 
 8.2 Views
 ---------

@@ -217,6 +217,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,443.2 (column), 1,501.0 (tile)
      - 408a604
+   * - `release 1.1 <release_1_1.rst>`_, both levels
+     - release bars passed, all four; hand-off views
+     - as sign-off 03
+     - 0
+     - as sign-off 03
+     - 0
+     - 0
+     - as sign-off 03
+     - 408a604
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved

@@ -63,8 +63,9 @@ than before.
 Both levels were rebuilt from RTL in the working build. There the tile's
 two sign-off runs and the column's shift run passed, and the column's func
 run failed only its record check, which still held the figures of release
-1.0. Section 7 repeats all four on a fresh clone. The figures before are those of release 1.0 (commit e2adc6f), the
-after figures those of this run.
+1.0. Section 7 repeats all four on a fresh clone. The figures before are
+those of release 1.0 (commit e2adc6f), and the figures after are those of
+this run.
 
 .. table::
 
@@ -294,7 +295,8 @@ and ``make handoff`` wrote its 36 files and their manifest at commit
 
 The release bars were then run on the same build (``signoff run ...
 --release``), each configuration into its own folder under
-``build/release``. Their verdicts are in the release 1.1 record.
+``build/release``, and all four passed with the same figures (release 1.1
+record).
 
 8. Not Run
 ==========
