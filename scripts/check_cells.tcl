@@ -66,9 +66,11 @@ proc count_cells {} {
     set unit   [$block getDbUnitsPerMicron]
     set square [expr {double($unit) * $unit}]
 
-    set count [dict create cells 0 slvt 0 hold 0 skipped 0 blocks 0]
-    set area  [dict create cells 0.0 hold 0.0]
-    set hold_masters {}
+    set count [dict create cells 0 slvt 0 hold 0 delay 0 skipped 0 blocks 0]
+    set area  [dict create cells 0.0 hold 0.0 delay 0.0]
+    set hold_masters  {}
+    set delay_masters [dict create]
+    set delay_names   [dict create]
 
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -89,13 +91,32 @@ proc count_cells {} {
         dict incr count cells
         dict set area cells [expr {[dict get $area cells] + $size}]
         if {[string match *_SL [$master getName]]} { dict incr count slvt }
+
+        # Repair stages also resize port buffers to the kit's delay cells,
+        # which keep their old names. Every delay cell is a hold buffer, in
+        # the repair's part where it carries the repair's name and in the
+        # delay cells' part otherwise.
         if {[regexp $::env(CELLS_HOLD_NAME) [$inst getName]]} {
             dict incr count hold
             dict set area hold [expr {[dict get $area hold] + $size}]
             if {[$master getName] ni $hold_masters} { lappend hold_masters [$master getName] }
+        } elseif {[regexp {^HB[1-4]xp67_ASAP7_75t_} [$master getName]]} {
+            dict incr count delay
+            dict set area delay [expr {[dict get $area delay] + $size}]
+            dict incr delay_masters [$master getName]
+            dict incr delay_names [regsub {_?[0-9]+$} [$inst getName] {}]
         }
     }
-    return [list $count $area [lsort $hold_masters]]
+    return [list $count $area [lsort $hold_masters] $delay_masters $delay_names]
+}
+
+# Largest groups first, as name count pairs
+proc ranked {counts {most 10}} {
+    set pairs [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -dictionary $counts]]
+    set text [join [lmap {name number} [lrange $pairs 0 [expr {2 * $most - 1}]] { format "%s %d" $name $number }] {, }]
+    set rest [expr {[llength $pairs] / 2 - $most}]
+    if {$rest > 0} { append text ", $rest more" }
+    return $text
 }
 
 # ----------------------------------------------------------------------------
@@ -104,7 +125,7 @@ proc count_cells {} {
 
 if {[catch {
     read_inputs
-    lassign [count_cells] count area hold_masters
+    lassign [count_cells] count area hold_masters delay_masters delay_names
     lassign [logged_hold_buffers] logged log_count stages
 } message]} {
     puts "ERROR $message"
@@ -160,13 +181,26 @@ if {$hold < $logged} {
 if {$hold} { puts "INFO  hold buffer masters: [join $hold_masters {, }]" }
 
 # Hold-buffer share
-set share [expr {100.0 * [dict get $area hold] / [dict get $area cells]}]
+set cell_area  [dict get $area cells]
+set delay      [dict get $count delay]
+set hold_total [expr {$hold + $delay}]
+set hold_area  [expr {[dict get $area hold] + [dict get $area delay]}]
+puts "INFO  cells inserted by hold repair: $hold cells, [figure [dict get $area hold]] um2,\
+      [figure [expr {100.0 * [dict get $area hold] / $cell_area}]]%"
+puts "INFO  delay cells under other names: $delay cells, [figure [dict get $area delay]] um2,\
+      [figure [expr {100.0 * [dict get $area delay] / $cell_area}]]%"
+if {$delay} {
+    puts "INFO  delay cell masters: [ranked $delay_masters]"
+    puts "INFO  delay cell names: [ranked $delay_names]"
+}
+
+set share [expr {100.0 * $hold_area / $cell_area}]
 set limit [dict get $limits hold_percent]
 if {$share >= $limit} {
-    puts "MISS  hold-buffer share [figure $share]% ($hold cells, [figure [dict get $area hold]] um2) is not under $limit%"
+    puts "MISS  hold-buffer share [figure $share]% ($hold_total cells, [figure $hold_area] um2) is not under $limit%"
     incr misses
 } else {
-    puts "PASS  hold-buffer share [figure $share]% ($hold cells, [figure [dict get $area hold]] um2), under $limit%"
+    puts "PASS  hold-buffer share [figure $share]% ($hold_total cells, [figure $hold_area] um2), under $limit%"
 }
 
 if {$misses} {

@@ -68,6 +68,10 @@ proc area {master} {
 
 proc is_hold {inst} { regexp $::env(HOLD_NAME) [$inst getName] }
 
+# Delay cells under other names, which the cell check counts as hold
+# buffers as well
+proc is_delay {inst} { expr {![is_hold $inst] && [regexp {^HB[1-4]xp67_ASAP7_75t_} [[$inst getMaster] getName]]} }
+
 # Flip-flops, latches and clock gates of the kit, by name, since the
 # account reads no Liberty
 proc is_register {master} { regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName] }
@@ -416,17 +420,21 @@ proc read_times {} {
     return $times
 }
 
-# Cell count, cell area, hold buffers and their area from the cell check
+# Cell count, cell area and both parts of the hold buffers from the cell
+# check
 proc cell_totals {} {
     set file [open [need $::env(HOLD_CELLS_LOG)]]
     set text [read $file]
     close $file
     if {![regexp -line {^INFO  \S+: ([0-9]+) cells counted} $text -> cells]
         || ![regexp -line {^INFO  cell area ([0-9.]+) um2} $text -> cell_area]
-        || ![regexp -line {^(?:PASS|MISS)  hold-buffer share ([0-9.]+)% \(([0-9]+) cells, ([0-9.]+) um2\)} $text -> share hold hold_area]} {
+        || ![regexp -line {^INFO  cells inserted by hold repair: ([0-9]+) cells, ([0-9.]+) um2} $text -> hold hold_area]
+        || ![regexp -line {^INFO  delay cells under other names: ([0-9]+) cells, ([0-9.]+) um2} $text -> delay delay_area]
+        || ![regexp -line {^(?:PASS|MISS)  hold-buffer share ([0-9.]+)% \(([0-9]+) cells, ([0-9.]+) um2\)} $text -> share]} {
         error "$::env(HOLD_CELLS_LOG) holds no cell totals of the cell check"
     }
-    return [dict create cells $cells cell_area $cell_area hold $hold hold_area $hold_area share $share]
+    return [dict create cells $cells cell_area $cell_area hold $hold hold_area $hold_area \
+                delay $delay delay_area $delay_area share $share]
 }
 
 proc median {values} {
@@ -476,8 +484,8 @@ proc account {block buffers} {
     set totals [cell_totals]
     set times  [read_times]
 
-    # Cell area, counted as the cell check counts it, and the HB delay cells
-    # under other names than the hold buffers', by name stem
+    # Cell area, counted as the cell check counts it, and the delay cells
+    # under other names, by name stem
     set cells 0
     set cell_area 0.0
     set sized [dict create count 0 area 0.0 stems {}]
@@ -486,7 +494,7 @@ proc account {block buffers} {
         if {![counted $master]} continue
         incr cells
         set cell_area [expr {$cell_area + [area $master]}]
-        if {[string match HB* [$master getName]] && ![is_hold $inst]} {
+        if {[is_delay $inst]} {
             dict incr sized count
             dict set sized area [expr {[dict get $sized area] + [area $master]}]
             set stems [dict get $sized stems]
@@ -523,6 +531,13 @@ proc account {block buffers} {
     }
     if {abs($hold_area - [dict get $totals hold_area]) > 0.01} {
         lappend problems "[format %.2f $hold_area] um2 of hold buffers here, [dict get $totals hold_area] um2 in the cell check"
+    }
+    if {[dict get $sized count] != [dict get $totals delay]} {
+        lappend problems "[dict get $sized count] delay cells under other names here, [dict get $totals delay] in the cell check"
+    }
+    if {abs([dict get $sized area] - [dict get $totals delay_area]) > 0.01} {
+        lappend problems "[format %.2f [dict get $sized area]] um2 of delay cells under other names here,\
+                          [dict get $totals delay_area] um2 in the cell check"
     }
     if {$cells != [dict get $totals cells]} {
         lappend problems "$cells cells here, [dict get $totals cells] in the cell check"
@@ -602,6 +617,13 @@ proc account {block buffers} {
     }
     lappend group_lines [list total $hold_count [format %.2f $hold_area] [format %.2f $share] 100.0]
 
+    # Delay cells under other names are not traced, so they stand apart.
+    set delay_area [dict get $sized area]
+    lappend group_lines [list "delay cells under other names" [dict get $sized count] [format %.2f $delay_area] \
+        [format %.2f [expr {100.0 * $delay_area / $cell_area}]] -]
+    lappend group_lines [list "total with delay cells" [expr {$hold_count + [dict get $sized count]}] \
+        [format %.2f [expr {$hold_area + $delay_area}]] [format %.2f [expr {100.0 * ($hold_area + $delay_area) / $cell_area}]] -]
+
     return [list $totals $cells $cell_area $hold_count $hold_area $share $group_lines $region_lines $detail \
                  $problems $untimed $sized $example_lines]
 }
@@ -635,11 +657,11 @@ set report [open $::env(HOLD_REPORT) w]
 puts $report "hold buffers of the $level ($::env(HOLD_DEF))"
 puts $report [format "  %d cells, %.2f um2; %d hold buffers, %.2f um2, %.2f%% of the cell area" \
     $cells $cell_area $hold_count $hold_area $share]
-puts $report [format "  cell check: %d cells, %.2f um2; %d hold buffers, %.2f um2, %.2f%%" \
-    [dict get $totals cells] [dict get $totals cell_area] [dict get $totals hold] \
-    [dict get $totals hold_area] [dict get $totals share]]
+puts $report [format "  cell check: %d cells, %.2f um2; %d hold buffers, %.2f um2; %d delay cells, %.2f um2; %.2f%% in all" \
+    [dict get $totals cells] [dict get $totals cell_area] [dict get $totals hold] [dict get $totals hold_area] \
+    [dict get $totals delay] [dict get $totals delay_area] [dict get $totals share]]
 set stems [lsort -stride 2 -index 1 -integer -decreasing [dict get $sized stems]]
-puts $report [format "  HB delay cells under other names, not counted as hold buffers: %d, %.2f um2, %.2f%% (%s)" \
+puts $report [format "  delay cells under other names, hold buffers by the cell check but not traced: %d, %.2f um2, %.2f%% (%s)" \
     [dict get $sized count] [dict get $sized area] [expr {100.0 * [dict get $sized area] / $cell_area}] \
     [join [lmap {stem number} [lrange $stems 0 7] { format "%s %d" $stem $number }] {, }]]
 puts $report "  timing: [join $::env(HOLD_TIMES) {, }]"
@@ -675,6 +697,8 @@ close $report
 foreach problem $problems { puts "ERROR $problem" }
 if {$untimed} { puts "INFO  $untimed hold buffers have no timed sink" }
 puts [format "INFO  %s: %d hold buffers, %.2f um2, %.2f%% of %.2f um2" $level $hold_count $hold_area $share $cell_area]
+puts [format "INFO  %s: %d delay cells under other names, %.2f um2, %.2f%%" $level \
+    [dict get $sized count] [dict get $sized area] [expr {100.0 * [dict get $sized area] / $cell_area}]]
 if {[llength $problems]} {
     puts "hold_buffers: FAIL, [llength $problems] problems"
     exit 1
