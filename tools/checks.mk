@@ -87,12 +87,22 @@ $(CHECKS_BUILD)/cases/hold_three.log: $(CHECK_CASES)/cells_share.def
 	@echo "[INFO RSZ-0032] Inserted 3 hold buffers." > $@
 	@touch -r $< $@
 
+$(CHECKS_BUILD)/cases/hold_one.log: $(CHECK_CASES)/cells_delay.def
+	@mkdir -p $(dir $@)
+	@echo "[INFO RSZ-0032] Inserted 1 hold buffers." > $@
+	@touch -r $< $@
+
+# In case cells_delay the repair's one buffer and a delay cell under a port
+# buffer's name each stay under the hold limit, and only together go over it.
 .PHONY: check-cells-test
-check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold_three.log
+check-cells-test: $(CHECKS_BUILD)/cases/hold_none.log $(CHECKS_BUILD)/cases/hold_three.log \
+                  $(CHECKS_BUILD)/cases/hold_one.log
 	$(call expect_failure,cells_share,$(CHECKS_BUILD)/cases/cells_share.log, \
 	    $(call cells_check,case,$(CHECK_CASES)/cells_share.def,$(KIT_LEFS),$(CHECKS_BUILD)/cases/hold_three.log))
 	$(call expect_failure,cells_unlogged,$(CHECKS_BUILD)/cases/cells_unlogged.log, \
 	    $(call cells_check,case,$(CHECK_CASES)/cells_share.def,$(KIT_LEFS),$(CHECKS_BUILD)/cases/hold_none.log))
+	$(call expect_failure,cells_delay,$(CHECKS_BUILD)/cases/cells_delay.log, \
+	    $(call cells_check,case,$(CHECK_CASES)/cells_delay.def,$(KIT_LEFS),$(CHECKS_BUILD)/cases/hold_one.log))
 
 # ============================================================================
 # Keep-out
