@@ -113,3 +113,27 @@ hold-buffers-test:
 	$(call expect_failure,hold_tile,$(CHECKS_BUILD)/cases/hold_tile.log, \
 	    $(call hold_account,tile,$(CHECK_CASES)/hold_tile.def,$(KIT_LEFS),$(CHECK_CASES)/hold_tile.times, \
 	        $(CHECK_CASES)/hold_tile.cells,$(CHECKS_BUILD)/cases/hold_tile.txt))
+
+# ============================================================================
+# Delay cells under other names
+# ============================================================================
+
+# Each delay cell that hold repair did not name is swapped for a BUFx2 on the
+# views' parasitics, in every mode at SS and FF, to show which of them hold
+# needs.
+DELAY_DIR := $(ANALYSIS_BUILD)/delay
+
+# $(1) level, $(2) mode, $(3) corner
+delay_run = DELAY_LEVEL=$(1) DELAY_MODE=$(2) DELAY_CORNER=$(3) DELAY_LIBS="$(strip $(call analysis_libs,$(1),$(3)))" \
+            DELAY_NETLIST=$(ANALYSIS_VIEWS_$(1))/icu_$(1).v DELAY_SPEF=$(ANALYSIS_VIEWS_$(1))/icu_$(1)_$(3).spef \
+            DELAY_SDC=constraints/$(1).sdc DELAY_HOLD_NAME='$(HOLD_NAME)' \
+            sta -no_init -exit -threads $(ANALYSIS_THREADS) scripts/delay_cells.tcl
+
+.PHONY: delay-cells
+delay-cells:
+	@mkdir -p $(DELAY_DIR)
+	@status=0; \
+	$(foreach level,$(ANALYSIS_LEVELS),$(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS), \
+	    $(call delay_run,$(level),$(mode),$(corner)) > $(DELAY_DIR)/$(level)_$(mode)_$(corner).log 2>&1 || status=1; \
+	    grep -E "^(INFO|RESULT|ERROR)|delay_cells" $(DELAY_DIR)/$(level)_$(mode)_$(corner).log;))) \
+	exit $$status
