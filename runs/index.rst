@@ -226,6 +226,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - as sign-off 03
      - 408a604
+   * - `hold count <hold_count_release_1_1.rst>`_, both levels
+     - release 1.1 counted whole: tile 11.28%, column 7.63% of cell area in hold cells
+     - as sign-off 03
+     - 0
+     - as sign-off 03
+     - 0
+     - 0
+     - as sign-off 03
+     - 408a604
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
