@@ -44,6 +44,23 @@ extract
 eco_report $::env(REPORTS_DIR)/eco_before.rpt
 
 # ----------------------------------------------------------------------------
+# Spare hold buffers
+# ----------------------------------------------------------------------------
+
+set hold_margin 5
+source [file join [file dirname [info script]] ../common/hold_trim.tcl]
+
+global_route -start_incremental
+set trimmed [hold_trim::run $hold_margin]
+global_route -end_incremental
+if {[llength $trimmed] > 0} {
+    detailed_route -verbose 1
+    extract
+    eco_report $::env(REPORTS_DIR)/eco_trimmed.rpt
+}
+hold_trim::report
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -53,13 +70,16 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-# The hold buffers HB1xp67 to HB4xp67 are freed for hold repair alone, as
-# after the tree.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone, as
+# after the tree. On extracted wires the repair pads only the ends that miss
+# the margin, since padding ends that meet it took over 2,000 buffers.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $delay_cells
 detailed_placement
 
 set touched {}

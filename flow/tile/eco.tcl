@@ -39,6 +39,25 @@ proc report_slack {label} {
 extract_corners
 report_slack "routed"
 
+# ----------------------------------------------------------------------------
+# Spare hold buffers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] ../common/hold_trim.tcl]
+
+global_route -start_incremental
+set trimmed [hold_trim::run $::env(HOLD_SLACK_MARGIN)]
+global_route -end_incremental
+if {[llength $trimmed] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_trim_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract_corners
+    report_slack "trimmed"
+}
+hold_trim::report
+
 set setup_short [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < 0}]
 set hold_short  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 
