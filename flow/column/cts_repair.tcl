@@ -54,11 +54,20 @@ estimate_parasitics -placement
 # Setup and hold
 # ----------------------------------------------------------------------------
 
-# The hold buffers HB1xp67 to HB4xp67 give about twice the delay of a BUFx2
-# for their area. The platform bars every xp cell, and these few are freed
-# for this repair alone, to keep hold buffers under 8% of the cell area.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing_helper
+# The delay cells HB1xp67 to HB4xp67 give about twice the delay of a BUFx2
+# for their area. The platform bars every xp cell, and these four are freed
+# for hold repair alone, since setup repair would size port buffers down to
+# them for their area.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -setup
+
+# Hold repair keeps 50 ps of setup slack. A fetch input fans out both to
+# short paths, which need padding against its 0 ps minimum, and to the long
+# paths into the credit counters. Padding the input itself slows the long
+# paths too, so the margin moves the cells onto the short branches.
+unset_dont_use $delay_cells
+repair_timing_helper -hold -setup_margin 50
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 spine_report $::env(REPORTS_DIR)/clock_spine.rpt

@@ -25,10 +25,13 @@ close $report
 
 # The delay cells HB1xp67 to HB4xp67 give several times the delay of a BUFx2
 # of the same area. The platform bars every xp cell to ease pin access, and
-# these four are freed for this repair alone, which keeps hold buffers well
-# under 8% of the cell area.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing_helper
+# these four are freed for hold repair alone. Setup repair keeps them barred,
+# because it would otherwise size port buffers down to them for their area.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -setup
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 

@@ -121,6 +121,7 @@ proc output_net {inst pin} {
 }
 
 set stitched 0
+set port_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     foreach direction {up down} stripe [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
         set order [shift_order $members($stripe) $row_height [expr {$direction eq "up"}]]
@@ -159,6 +160,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set out_net [odb::dbNet_create $block $out_port]
         [$output findITerm Y] connect $out_net
         [$block findBTerm $out_port] connect $out_net
+        lappend port_buffers $input $output
 
         incr stitched [llength $order]
         puts "scan_stitch: $direction segment $chain holds [llength $order] flops"
@@ -167,6 +169,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # New cells join the supply nets by the grid's connection rules
 global_connect
+
+# Setup repair takes a buffer off a path that has hold to spare, so the scan
+# port buffers are kept from it once they are connected.
+foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
 if {$stitched != $count} { error "scan_stitch: $stitched of $count flops stitched" }
 puts "scan_stitch: $count flops in $segments segments of $chains chains"
