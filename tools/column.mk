@@ -176,7 +176,7 @@ COLUMN_CTS_INPUTS       := flow/column/route.mk flow/column/clock_cells.tcl flow
                            flow/common/wire_rc.tcl
 COLUMN_GRT_INPUTS       := tools/column_route.tcl
 
-COLUMN_ECO_INPUTS       := flow/column/eco.tcl
+COLUMN_ECO_INPUTS       := flow/column/eco.tcl flow/common/hold_trim.tcl
 
 # The flow tracks neither the netlist beside it nor the hooks. Each stage
 # keeps a digest of such inputs, and a stage whose inputs read differently

@@ -149,7 +149,7 @@ $(eval $(call tile_stage,$(TILE_ROUTE),$(TILE_GRT).odb $(TILE_GRT).sdc,Detailed,
 # under the same name in a flow variant of its own, which the final report and
 # the GDS merge then take up.
 $(eval $(call tile_stage,$(TILE_ROUTE_ECO),$(TILE_ROUTE).odb $(TILE_ROUTE).sdc constraints/tile.sdc \
-	flow/tile/eco.tcl,Detailed,\
+	flow/tile/eco.tcl flow/common/hold_trim.tcl,Detailed,\
 	$(TILE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_START=../base/5_route.odb ECO_START_SDC=../base/5_route.sdc run))
 
