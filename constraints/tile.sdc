@@ -85,19 +85,21 @@ set_load 2 $controls
 # Delays in ps from the mean register clock.
 # Every north or south output holds its bit 40 ps past the edge, so the next
 # tile's input minimum of 20 ps allows for the 20 ps inter-tile skew.
-# In shift, scan_up_out holds its bit 1270 ps, because the tile above may
-# shift 1250 ps later (lockup latch).
+# Every up chain, the base's too, ends in a lockup latch that opens at the
+# falling edge, so scan_up_out holds its bit 250 ps in func and 2000 ps in
+# the test modes. The next tile sees no change before 230 ps in func, or
+# 730 ps in shift, where it may shift 1250 ps later.
 #
-#                                       func, flow     shift          capture
-#                                       max    min     max    min     max    min
+#                                        func, flow     shift          capture
+#                                        max   min      max    min     max    min
 set budgets [dict create \
-    word_in   [dict create func {570  20} shift {4570    20} capture {4570  20}] \
-    word_out  [dict create func {500 -40} shift {4500   -40} capture {4500 -40}] \
-    chain_in  [dict create func {770   0} shift {3070     0} capture {3070   0}] \
-    chain_out [dict create func {300 -20} shift {2000 -1270} capture {2000 -20}] \
-    control   [dict create func {460 -10} shift {2060   -10} capture {2060 -10}] \
-    test_in   [dict create func {250   0} shift {1250     0} capture {1250   0}] \
-    test_out  [dict create func {250   0} shift {1250     0} capture {1250   0}] \
+    word_in   [dict create func {570   20} shift {4570    20} capture {4570    20}] \
+    word_out  [dict create func {500  -40} shift {4500   -40} capture {4500   -40}] \
+    chain_in  [dict create func {770  230} shift {3070   730} capture {3070   730}] \
+    chain_out [dict create func {300 -250} shift {2000 -2000} capture {2000 -2000}] \
+    control   [dict create func {460  -10} shift {2060   -10} capture {2060   -10}] \
+    test_in   [dict create func {250    0} shift {1250     0} capture {1250     0}] \
+    test_out  [dict create func {250    0} shift {1250     0} capture {1250     0}] \
 ]
 
 set budget_mode [expr {$mode eq "flow" ? "func" : $mode}]

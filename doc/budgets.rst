@@ -243,7 +243,12 @@ The controls reach the column port through the side strip, so
 The column holds its ports from 0 ps, so a tile pin must hold its bit
 20 - 10 = 10 ps. Each up chain ends in a lockup latch that opens at the
 falling edge, 500 ps in, so ``scan_up_out`` takes 300 ps and ``scan_up_in``
-1000 - 300 + 70 = 770 ps. The tile budgets are listed below.
+1000 - 300 + 70 = 770 ps. The base's segments into tile 0 end in the same
+latch, so every up-chain input comes from a latch. Such an output holds its
+bit until the falling edge, and half of that, 250 ps, is asked of it to
+cover clock duty and spread. The tile above, whose clock may lag by 20 ps,
+then sees no change before 230 ps, which is the ``scan_up_in`` minimum.
+The tile budgets are listed below.
 
 .. table::
 
@@ -252,8 +257,8 @@ falling edge, 500 ps in, so ``scan_up_out`` takes 300 ps and ``scan_up_in``
    ===========================================================  ========  ========
    ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570       20
    ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500       -40
-   ``scan_up_in``                                               770       0
-   ``scan_up_out``                                              300       -20
+   ``scan_up_in``                                               770       230
+   ``scan_up_out``                                              300       -250
    ``ctrl_west``, ``ctrl_east``                                 460       -10
    ``scan_en_*``, ``test_mode_*``, flow only                    250       0
    ===========================================================  ========  ========
@@ -270,10 +275,12 @@ budgets of func (I = 5000 - 430, O = 5000 - 500). In shift an up-going word
 crosses into the next group 1,250 ps after launch, and the 970 ps that the
 two tiles and the channel take fit with 280 ps to spare. Down-going paths
 have 3,750 ps. The lockup latch opens at 2,500 ps, so ``scan_up_out`` takes
-2,000 ps and ``scan_up_in`` 3,070 ps. In shift the tile above may capture
-1,250 ps later, so ``scan_up_out`` holds its bit 1,270 ps. The controls
-take the column's 2,000 ps plus the strip and skew. The test-mode budgets
-are listed below.
+2,000 ps and ``scan_up_in`` 3,070 ps. The latch holds the output bit until
+it opens, and 2,000 ps of that is asked in both modes. In shift the tile
+above may capture 1,250 ps later, so it sees no change before
+2,000 - 1,250 - 20 = 730 ps, and capture takes the same figure. The
+controls take the column's 2,000 ps plus the strip and skew. The test-mode
+budgets are listed below.
 
 .. table::
 
@@ -282,8 +289,8 @@ are listed below.
    ===========================================================  ==============  ============
    ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      4,570 / 20      4,570 / 20
    ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  4,500 / -40     4,500 / -40
-   ``scan_up_in``                                               3,070 / 0       3,070 / 0
-   ``scan_up_out``                                              2,000 / -1,270  2,000 / -20
+   ``scan_up_in``                                               3,070 / 730     3,070 / 730
+   ``scan_up_out``                                              2,000 / -2,000  2,000 / -2,000
    ``ctrl_west``, ``ctrl_east``                                 2,060 / -10     2,060 / -10
    ===========================================================  ==============  ============
 

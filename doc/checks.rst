@@ -102,8 +102,9 @@ latch and flip-flops in shift order.
 
 Every chain must enter at ``scan_in[c]``, pass a base segment, go up
 through tiles 0 to 7, turn above tile 7, come down through tiles 7 to 0,
-pass a second base segment and leave at ``scan_out[c]``. Every up segment
-must end in a lockup latch, no down segment may hold one, no segment may
+pass a second base segment and leave at ``scan_out[c]``. Every up segment,
+and the base segment into tile 0, must end in a lockup latch, no down
+segment or other base segment may hold one, no segment may
 end on the first stage of a synchronizer (a ``stage1`` register), and the
 shortest chain must be within 5% of the longest. The check writes each
 chain's length and inversions to ``build/checks/chains.txt`` for the shift

@@ -211,15 +211,18 @@ The base's 6,660 flip-flops are stitched after the first global placement,
 by location, into sixteen pieces of 416 or 417. Piece 2c runs from
 ``scan_in[c]`` to tile 0's ``scan_up_in[c]``, and piece 2c+1 from tile 0's
 ``scan_down_out[c]`` to ``scan_out[c]``, which keeps the port buffer of the
-RTL's tie. Each piece is turned so that its ends lie nearest the pins it
-joins. Every chain then passes the segments listed below, in shift order.
+RTL's tie. Piece 2c ends in a lockup latch (``scan_up_lockup_c``, DLLx1) in
+the row below the tile's pin, on the clock of the flop before it, as the
+tiles' up segments do. Each piece is turned so that its ends lie nearest the
+pins it joins. Every chain then passes the segments listed below, in shift
+order.
 
 .. table::
 
    ==============================  ==================  ==========
    Segment                         Flops               Clock
    ==============================  ==================  ==========
-   base, from ``scan_in[c]``       416                 tclk0
+   base, from ``scan_in[c]``       416, then a latch   tclk0
    tile 0 to 7, up                 148 or 149 each     pair's
    tile 7 to 0, down               148 or 149 each     pair's
    base, to ``scan_out[c]``        416 or 417          tclk0

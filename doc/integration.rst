@@ -244,15 +244,15 @@ Timing Budgets).
 
 .. table::
 
-   ===========================================================  =========  ==============  ===========
-   Ports                                                        Func       Shift           Capture
-   ===========================================================  =========  ==============  ===========
-   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570 / 20   4,570 / 20      4,570 / 20
-   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500 / -40  4,500 / -40     4,500 / -40
-   ``scan_up_in``                                               770 / 0    3,070 / 0       3,070 / 0
-   ``scan_up_out``                                              300 / -20  2,000 / -1,270  2,000 / -20
-   ``ctrl_west``, ``ctrl_east``                                 460 / -10  2,060 / -10     2,060 / -10
-   ===========================================================  =========  ==============  ===========
+   ===========================================================  ==========  ==============  ==============
+   Ports                                                        Func        Shift           Capture
+   ===========================================================  ==========  ==============  ==============
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      570 / 20    4,570 / 20      4,570 / 20
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  500 / -40   4,500 / -40     4,500 / -40
+   ``scan_up_in``                                               770 / 230   3,070 / 730     3,070 / 730
+   ``scan_up_out``                                              300 / -250  2,000 / -2,000  2,000 / -2,000
+   ``ctrl_west``, ``ctrl_east``                                 460 / -10   2,060 / -10     2,060 / -10
+   ===========================================================  ==========  ==============  ==============
 
 A negative minimum is the time for which the tile holds the bit after the
 edge. ``scan_en_in`` and ``test_mode_in`` are held by case analysis in each
@@ -336,7 +336,9 @@ signed off with this stagger only.
 On its way up a chain crosses into a later group at every second tile. Each
 up segment therefore ends in a lockup latch, open while its clock is low,
 which holds the bit to the falling edge and gives the later tile 1.25 ns of
-hold margin. On the way down the capturing group is the earlier one, so down
+hold margin. The base's segments into tile 0 end in the same latch, so
+every ``scan_up_in`` pin sees its bit change only after a falling edge. On
+the way down the capturing group is the earlier one, so down
 segments need no latch. The column balances each test clock line to the
 spine, so the tiles keep the stagger that the pins receive (Floorplan and
 Grid, section Test clock lines).
@@ -526,7 +528,7 @@ base and every tile. The segments of a chain are listed below in shift order
    =========================  ====================================  =====================
    Segment                    Flops                                 Shift clock
    =========================  ====================================  =====================
-   base, from ``scan_in[c]``  416                                   ``tclk0``
+   base, from ``scan_in[c]``  416, then a lockup latch               ``tclk0``
    tiles 0 to 7, up           148 or 149 each, then a lockup latch  the pair's test clock
    tiles 7 to 0, down         148 or 149 each                       the pair's test clock
    base, to ``scan_out[c]``   416 or 417                            ``tclk0``

@@ -372,6 +372,7 @@ proc check_column {} {
         set net [$port getNet]
         set hops {}
         set base {}
+        set base_latches {}
         set flops 0
         set inversions 0
         set latch_missing {}
@@ -381,8 +382,11 @@ proc check_column {} {
                 set broken $segment
                 break
             }
-            set names [lmap cell [dict get $segment cells] { lindex $cell 1 }]
+            set names [lmap cell [dict get $segment cells] { expr {[lindex $cell 0] eq "flop" ? [lindex $cell 1] : [continue]} }]
+            set latches [lmap cell [dict get $segment cells] { expr {[lindex $cell 0] eq "latch" ? [lindex $cell 1] : [continue]} }]
             lappend base $names
+            lappend base_latches $latches
+            if {[llength $base] == 1} { set first_segment $segment }
             incr flops [dict get $segment flops]
             set inversions [expr {$inversions + [dict get $segment inversions]}]
             if {[llength $names] && [regexp $first_stage [lindex $names end]]} {
@@ -445,6 +449,15 @@ proc check_column {} {
         }
         if {[llength $latch_missing]} {
             miss lockup "chain $chain has no lockup latch at the end of its up segment in tiles [join $latch_missing {, }]"
+        }
+
+        # The piece into tile 0 ends in a lockup latch, the way back has none
+        set entry_latches [lindex $base_latches 0]
+        if {[llength $entry_latches] != 1 || [lindex [dict get $first_segment cells] end 0] ne "latch"} {
+            miss lockup "chain $chain does not enter tile 0 through one lockup latch at the end of its base segment"
+        }
+        if {[llength [join [lrange $base_latches 1 end]]]} {
+            miss lockup "chain $chain holds a latch in a base segment after tile 0"
         }
 
         # Definition of the base segments

@@ -177,6 +177,11 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the base segments after global placement, which takes scan_out off its ties and moves tile 0's scan_up_in from scan_in to the end of the first base segment; that pin only shifts, so func holds it"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_up_lockup_*"]
+reason = "each base segment into tile 0 ends in a lockup latch, open while its clock is low, so that tile 0's up chains see no change before the falling edge, as between tiles"
+
+[[allow]]
 what   = "unread_input"
 names  = ["paddr[0]", "paddr[1]"]
 reason = "the register file is word addressed, and the interface specification ignores paddr[1:0]"

@@ -76,27 +76,22 @@ output_ns = [-0.04, 4.50]
 [[timing.port]]
 name     = ["scan_up_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.77]
+input_ns = [0.23, 0.77]
 
 [[timing.port]]
 name     = ["scan_up_in*"]
 modes    = ["shift", "capture"]
-input_ns = [0.0, 3.07]
+input_ns = [0.73, 3.07]
 
 [[timing.port]]
 name      = ["scan_up_out*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.30]
+output_ns = [-0.25, 0.30]
 
 [[timing.port]]
 name      = ["scan_up_out*"]
-modes     = ["capture"]
-output_ns = [-0.02, 2.00]
-
-[[timing.port]]
-name      = ["scan_up_out*"]
-modes     = ["shift"]
-output_ns = [-1.27, 2.00]
+modes     = ["shift", "capture"]
+output_ns = [-2.00, 2.00]
 
 # Slice controls
 [[timing.port]]

@@ -58,6 +58,8 @@ proc scan_loads {net inversions} {
         set pin    [[$iterm getMTerm] getName]
         if {[string match SDF* $master] && $pin eq "SI"} {
             lappend found [list flop $inst $inversions]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+            lappend found [list latch $inst $inversions]
         } elseif {$master eq "icu_tile" && [regexp {^scan_(up|down)_in\[} $pin]} {
             lappend found [list tile $iterm $inversions]
         } elseif {[regexp {^(BUF|HB)} $master]} {
@@ -127,6 +129,7 @@ foreach input $inputs {
         set flops {}
         set clock_pins {}
         set inversions 0
+        set lockup -
         lassign [next_step $net 0 $from] kind object inversions
         while {$kind eq "flop"} {
             lappend flops [plain [$object getName]]
@@ -134,11 +137,19 @@ foreach input $inputs {
             incr inversions
             lassign [next_step [[$object findITerm QN] getNet] $inversions [$object getName]] kind object inversions
         }
+
+        # Lockup latch at the end of the piece into tile 0
+        if {$kind eq "latch"} {
+            set lockup [plain [$object getName]]
+            lappend clock_pins "[$object getName]/CLK"
+            lassign [next_step [[$object findITerm Q] getNet] $inversions $lockup] kind object inversions
+            if {$kind ni {tile port}} { error "scan_chains: $lockup is not the last cell of its segment" }
+        }
         set to [expr {$kind eq "port" ? [$object getName] : "[plain [[$object getInst] getName]]/[[$object getMTerm] getName]"}]
         if {[llength $flops]} {
             set clock [shift_clock $clock_pins "the base segment from $from"]
             lappend used_clocks $clock
-            lappend lines [list $from $to [llength $flops] $inversions - $clock {*}$flops]
+            lappend lines [list $from $to [llength $flops] $inversions $lockup $clock {*}$flops]
         } elseif {$from ne $to && [string match scan_in* $from]} {
             error "scan_chains: chain $chain has no flop between $from and $to"
         }

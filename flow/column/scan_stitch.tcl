@@ -248,7 +248,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 [$current findITerm SI] connect [output_net $previous QN]
             }
         }
-        $tail_iterm connect [output_net [lindex $cells end] QN]
+        set tail [output_net [lindex $cells end] QN]
+
+        # The piece into tile 0 ends in a latch that is open while its clock
+        # is low, as the tiles' up segments do, so that tile 0's up chains
+        # see no change before the falling edge and need no hold cells. It
+        # stands in the row below the tile's pin and takes the clock of the
+        # flop before it.
+        if {$segment eq "A"} {
+            set last [lindex $cells end]
+            set lockup [add_cell DLLx1_ASAP7_75t_R "scan_up_lockup_$chain" \
+                [list [lindex $tail_point 0] [expr {[[$tile0 getBBox] yMin] - 2 * $row_height}]]]
+            [$lockup findITerm D] connect $tail
+            [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+            set tail [odb::dbNet_create $block "scan_up_tail_$chain"]
+            [$lockup findITerm Q] connect $tail
+        }
+        $tail_iterm connect $tail
         lappend lengths [llength $cells]
     }
 }
