@@ -192,7 +192,7 @@ sampled, for a channel that issues without a stall.
    Edge      Register loaded                               Seen at
    ========  ============================================  ==========================
    e0        intake register                               none
-   e0+1      queue entry, at the head                      ``CHANNEL_STATUS`` occupancy
+   e0+1      queue entry, at the head                      ``CHANNEL_STATUS``  occupancy
    e0+2      issue register, credit register               tile 0 ``in_*``, ``fetch_credit``
    e0+3+k    tile k word register                          tile k ``out_*``
    e0+4+k    tile k control register                       ``ctrl_*`` of tile k
@@ -407,16 +407,16 @@ The register map is below. N is 20, so channel registers c = 0 to 19 exist.
 
 .. table::
 
-   =============  =================  ======  ======  =======  ========================
-   Address        Name               Side    Access  Reset    Contents
-   =============  =================  ======  ======  =======  ========================
-   0x000          ``CONFIG``         local   RO      const    channels, tiles, depth
-   0x004          ``SYNC_DELAY``     core    RW      0        release delay
-   0x008          ``SYNC_STATUS``    core    RO/W1C  0        sync state
-   0x00C          ``INJECT_LOW``     local   RW      0        injected word bits 31:0
-   0x100 + 4c     ``CHANNEL_STATUS`` core    RO/W1C  0        channel c state
-   0x200 + 4c     ``INJECT``         core    WO      none     injects into channel c
-   =============  =================  ======  ======  =======  ========================
+   =============  ==================  ======  ======  =======  ========================
+   Address        Name                Side    Access  Reset    Contents
+   =============  ==================  ======  ======  =======  ========================
+   0x000          ``CONFIG``          local   RO      const    channels, tiles, depth
+   0x004          ``SYNC_DELAY``      core    RW      0        release delay
+   0x008          ``SYNC_STATUS``     core    RO/W1C  0        sync state
+   0x00C          ``INJECT_LOW``      local   RW      0        injected word bits 31:0
+   0x100 + 4c     ``CHANNEL_STATUS``  core    RO/W1C  0        channel c state
+   0x200 + 4c     ``INJECT``          core    WO      none     injects into channel c
+   =============  ==================  ======  ======  =======  ========================
 
 9.3 Register fields
 -------------------

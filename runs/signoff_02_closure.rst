@@ -13,13 +13,13 @@ taken it passed in all four runs with the outline of RTL freeze.
 
 .. table::
 
-   ==============================  ==========  ==========  ===========================
-   Goal                            Limit       Result      Runs
-   ==============================  ==========  ==========  ===========================
-   tile ``die_area_um2``           2,800 max   2,776.6     ``tile-func``, ``tile-shift``
-   column ``die_area_um2``         36,400 max  36,396.6    ``column-func``, ``column-shift``
-   ``bench_instructions_per_cycle``  20 min    20.000      ``column-func``, ``column-shift``
-   ==============================  ==========  ==========  ===========================
+   ================================  ==========  ==========  ===================================
+   Goal                              Limit       Result      Runs
+   ================================  ==========  ==========  ===================================
+   tile ``die_area_um2``             2,800 max   2,776.6     ``tile-func``, ``tile-shift``
+   column ``die_area_um2``           36,400 max  36,396.6    ``column-func``, ``column-shift``
+   ``bench_instructions_per_cycle``  20 min      20.000      ``column-func``, ``column-shift``
+   ================================  ==========  ==========  ===================================
 
 2. Shift Timing through the Tiles
 =================================
