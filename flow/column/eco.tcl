@@ -47,7 +47,9 @@ eco_report $::env(REPORTS_DIR)/eco_before.rpt
 # Spare hold buffers
 # ----------------------------------------------------------------------------
 
-set hold_margin 5
+# Flat timing reads hold at the tiles' pins a few ps worse than the column's
+# own view through the tile models, so the column keeps the tile's 10 ps.
+set hold_margin 10
 source [file join [file dirname [info script]] ../common/hold_trim.tcl]
 
 global_route -start_incremental
