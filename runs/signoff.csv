@@ -31,29 +31,29 @@ column-shift,timed_endpoints,83923
 column-shift,wire_length_um,236713
 tile-func,bench_head_to_tile7_cycles,10
 tile-func,bench_instructions_per_cycle,20
-tile-func,cell_area_um2,1500.95
+tile-func,cell_area_um2,1505.66
 tile-func,core_area_um2,2696.72
 tile-func,die_area_um2,2696.72
 tile-func,excepted_endpoints,0
 tile-func,exceptions,6
-tile-func,hold_slack_ns,0.007147
+tile-func,hold_slack_ns,0.007774
 tile-func,period_ns,1
-tile-func,power_mw,7.75727
-tile-func,setup_slack_ns,0.032041
+tile-func,power_mw,7.8975
+tile-func,setup_slack_ns,0.057934
 tile-func,synth_cells,7369
 tile-func,timed_endpoints,19701
-tile-func,wire_length_um,74621.6
+tile-func,wire_length_um,74400.9
 tile-shift,bench_head_to_tile7_cycles,10
 tile-shift,bench_instructions_per_cycle,20
-tile-shift,cell_area_um2,1500.95
+tile-shift,cell_area_um2,1505.66
 tile-shift,core_area_um2,2696.72
 tile-shift,die_area_um2,2696.72
 tile-shift,excepted_endpoints,0
 tile-shift,exceptions,6
-tile-shift,hold_slack_ns,0.007147
+tile-shift,hold_slack_ns,0.007774
 tile-shift,period_ns,1
-tile-shift,power_mw,2.38817
-tile-shift,setup_slack_ns,0.032041
+tile-shift,power_mw,2.44559
+tile-shift,setup_slack_ns,0.057934
 tile-shift,synth_cells,7369
 tile-shift,timed_endpoints,19701
-tile-shift,wire_length_um,74621.6
+tile-shift,wire_length_um,74400.9
