@@ -23,8 +23,9 @@ are the specification's (sections 6 to 9).
    Check                     Measures                                            Limit                Command                       Bad case
    ========================  ==================================================  ===================  ============================  ===================
    SLVT share                SLVT cells over counted cells, per level            32% at most          ``make check-cells LEVEL=L``  ``cells_share``
-   hold-buffer share         hold buffer area over counted cell area             under 8%             ``make check-cells LEVEL=L``  ``cells_share``,
-                                                                                                                                    ``cells_unlogged``
+   hold-buffer share         hold cell area over counted cell area               under 8%             ``make check-cells LEVEL=L``  ``cells_share``,
+                                                                                                                                    ``cells_unlogged``,
+                                                                                                                                    ``cells_delay``
    keep-out, tile            cells, pins, wires and supply in the 10 x 10 um     none                 ``make check-keepout``        ``keepout_tile``
                              northeast corner
    keep-out, column          column cells and signal wires over each tile's      none, supply on M7   ``make check-keepout``        ``keepout_column``
@@ -57,8 +58,11 @@ caps, fill and decap cells are left out, and so are the tiles at the column
 level, so each level is judged on its own cells. An SLVT cell is one whose
 master ends in ``_SL``.
 
-Hold buffers are the cells that hold repair inserted, which it names
-``hold`` and a number. The names are held to the flow's logs of the stages
+Hold cells are every delay cell (HB1xp67 to HB4xp67, under any name) and
+every buffer that hold repair inserted, each counted once. The check prints
+both parts, the delay cells under other names with their masters and name
+stems, and judges their sum. Hold repair names its buffers ``hold`` and a
+number. The names are held to the flow's logs of the stages
 that made the DEF, which report how many buffers each repair inserted. A
 later repair can remove some of them but add none under that name, so the
 check cannot run when more cells carry the name than the logs report, or

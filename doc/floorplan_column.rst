@@ -291,15 +291,19 @@ gives it.
 9. Routing and Repair
 =====================
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the
-supply alone. Over each tile only M7 is free, and a blockage keeps signals
-off it above the keep-out. Timing is repaired after the tree, in the flow's
-mode, with the hold buffers HB1xp67 to HB4xp67 freed for that repair. After
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply
+alone. Over each tile only M7 is free, and a blockage keeps signals off it
+above the keep-out. Timing is repaired after the tree, in the flow's mode.
+The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone, which
+keeps 50 ps of setup slack, so that the fetch inputs' hold cells sit on
+their short branches and not on the paths into the credit counters. After
 detailed routing, an ECO stage times the routed database in func, shift and
-capture at the slow and fast corners on extracted wires, repairs slew,
-setup and hold with a hold margin of 5 ps, routes the touched nets again
-and fills the rows with plain filler cells. The GDS is the final DEF
-streamed with the kit's cells and merged with the tile's GDS.
+capture at the slow and fast corners on extracted wires. It first removes
+each hold buffer whose endpoints keep the 10 ps margin and a 4 ps guard
+without it, then repairs slew and setup, and hold only at the ends that miss
+10 ps, routes the touched nets again and fills the rows with plain filler
+cells. The GDS is the final DEF streamed with the kit's cells and merged
+with the tile's GDS.
 
 Fill at both levels is filler cells alone. The kit's platform defines no
 metal density fill, and the sign-off DRC deck (258 rules in column run 11)

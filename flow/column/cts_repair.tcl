@@ -59,7 +59,11 @@ estimate_parasitics -placement
 # for hold repair alone, since setup repair would size port buffers down to
 # them for their area.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing_helper -setup
+
+# Setup repair only sizes here. On placement wires it aims some 15 ps past
+# the clock, and once sizing had reached that, its buffering step spent
+# 5,092 buffers on the last 0.014 ps.
+repair_timing_helper -setup -skip_buffering
 
 # Hold repair keeps 50 ps of setup slack. A fetch input fans out both to
 # short paths, which need padding against its 0 ps minimum, and to the long
