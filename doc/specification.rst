@@ -580,8 +580,9 @@ inputs is fixed once, inside the tile. A boundary that still misses hold is
 fixed in its channel. Hold is repaired in all three modes, because in shift and
 capture the base's core and APB flip-flops share ``tclk0`` through two trees.
 
-SLVT cells stay at or below 32% of cells, and hold buffers below 8% of cell
-area, at each level.
+SLVT cells stay at or below 32% of cells, and hold cells below 8% of cell
+area, at each level. Hold cells are every delay cell (HB1xp67 to HB4xp67),
+whatever its name, and every buffer that hold repair inserted.
 
 10. Sign-off
 ============
@@ -615,7 +616,7 @@ The Project Checks document gives the command and bad case of each.
    keep-out check                  keep-out contents at both levels                             section 7.2
    channel check                   channel widths and side strips                               10 um, section 7.3
    flat timing                     setup and hold across the levels, inter-tile skew            20 ps
-   hold-buffer share               hold buffer area over cell area, per level                   below 8%
+   hold-buffer share               hold cell area over cell area, per level                     below 8%
    SLVT share                      SLVT cells over cells, per level                             32% at most
    chain check                     chain count and balance                                      8 chains, 5%
    scan shift simulation           a pattern shifted through every chain                        no mismatch
