@@ -4,7 +4,7 @@ column-func,bench_instructions_per_cycle,20
 column-func,cell_area_um2,4451.99
 column-func,core_area_um2,35888.3
 column-func,die_area_um2,35888.3
-column-func,excepted_endpoints,9170
+column-func,excepted_endpoints,9184
 column-func,exceptions,20
 column-func,hold_slack_ns,0.006133
 column-func,max_delays_ns,6
@@ -19,7 +19,7 @@ column-shift,bench_instructions_per_cycle,20
 column-shift,cell_area_um2,4451.99
 column-shift,core_area_um2,35888.3
 column-shift,die_area_um2,35888.3
-column-shift,excepted_endpoints,9170
+column-shift,excepted_endpoints,9184
 column-shift,exceptions,20
 column-shift,hold_slack_ns,0.006133
 column-shift,max_delays_ns,6
