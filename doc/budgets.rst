@@ -64,7 +64,8 @@ The re-split of the word budget (section 3.3) took 48.8 um2 of hold buffers
 out of the final tile, which then filled 56.6% of that outline. The outline
 was therefore derived again from the final cells and taps, 1,515 um2 at 58%
 and 2:1, which gives 73.65 x 36.83 um, and rounded to the nearest even number
-of rows (Sign-off Run 03).
+of rows (Sign-off Run 03). Release 1.2 keeps that outline, and its final
+tile fills 58.5% of it.
 
 .. table::
 
@@ -76,7 +77,7 @@ of rows (Sign-off Run 03).
    core margin                        none
    area less the keep-out             2,596.7 um2
    utilization at placement           57.7%
-   utilization at the final database  58.3%
+   utilization at the final database  58.5% (Sign-off Run 04)
    =================================  ================
 
 The synthesized cells fill 42.5% of the area less the keep-out, below the

@@ -361,7 +361,7 @@ are estimates.
 11.2 Routed column
 ------------------
 
-The routed column of sign-off run 03, with the tile of 73.44 x 36.72 um,
+The routed column of sign-off run 04, with the tile of 73.44 x 36.72 um,
 gave the figures below. Cell figures are ``make check-cells LEVEL=column``'s,
 routing figures the flow's logs', and clock arrivals ``make flat-timing``'s,
 on the final netlists with extracted wires, each tile's under its instance.
@@ -372,27 +372,27 @@ on the final netlists with extracted wires, each tile's under its instance.
    Figure                                      Value
    ==========================================  =========================
    die                                         83.808 x 428.22 um
-   cells, without taps, fill and tiles         29,560
-   cell area                                   4,443.2 um2
-   hold buffers                                4,304, 6.55% of the area
-   SLVT cells                                  0.40%
+   cells, without taps, fill and tiles         28,795
+   cell area                                   4,452.0 um2
+   hold cells                                  3,391, 5.32% of the area
+   SLVT cells                                  0.57%
    global route overflow                       0
    detailed route violations                   0
-   wire length                                 236,713 um
-   base mean clock arrival, SS and FF          465.9, 247.7 ps
-   tile mean clock arrival, SS                 446.8 to 455.7 ps
-   tile mean clock arrival, FF                 259.6 to 268.1 ps
+   wire length                                 240,901 um
+   base mean clock arrival, SS and FF          467.1, 233.5 ps
+   tile mean clock arrival, SS                 451.2 to 459.7 ps
+   tile mean clock arrival, FF                 261.8 to 270.0 ps
    chains                                      3,200 to 3,217 flops
    ==========================================  =========================
 
-The tiles' registers are clocked 10 to 19 ps before the base's mean at SS
-and 12 to 20 ps after it at FF. The upper tile of each pair arrives about
-8 ps after the lower one.
+The tiles' registers are clocked 7 to 16 ps before the base's mean at SS
+and 28 to 37 ps after it at FF. Tiles 2, 4 and 6 arrive about 8 ps after
+the others.
 
 11.3 Sign-off
 -------------
 
-The whole sign-off runs of the column in func and shift (sign-off run 03)
+The whole sign-off runs of the column in func and shift (sign-off run 04)
 both ended in SIGNOFF PASS, with the figures below.
 
 .. table::
@@ -400,16 +400,16 @@ both ended in SIGNOFF PASS, with the figures below.
    ==========================================  =======================
    Figure                                      Value
    ==========================================  =======================
-   setup slack, worst mode and corner          +23.6 ps
-   hold slack, worst mode and corner           +9.4 ps
-   port register skew, clk at SS               9.4 ps of 50 ps
-   clock pin slew at TT                        26.4 ps of 60 ps
-   power, sustained run at TT                  79.96 mW
-   power, shift run at TT                      23.98 mW
-   static drop in func, VDD and VSS            1.411%, 1.344% of 1.9%
-   static drop in shift, VDD and VSS           0.443%, 0.401% of 1.9%
-   cell area                                   4,443.2 um2
-   wire length                                 236,713 um
+   setup slack, worst mode and corner          +62.7 ps
+   hold slack, worst mode and corner           +6.1 ps
+   port register skew, clk at SS               4.3 ps of 50 ps
+   clock pin slew at TT                        26.8 ps of 60 ps
+   power, sustained run at TT                  81.69 mW
+   power, shift run at TT                      24.76 mW
+   static drop in func, VDD and VSS            1.406%, 1.334% of 1.9%
+   static drop in shift, VDD and VSS           0.447%, 0.415% of 1.9%
+   cell area                                   4,452.0 um2
+   wire length                                 240,901 um
    ==========================================  =======================
 
 These figures rest on the tile's timing views. Flat timing across both

@@ -10,10 +10,10 @@ the chip's APB and test logic on the west edge of its base. Power enters
 through bump pads on M9. The behaviour of the ports is defined in the
 interface specification, and the structure and timing in the specification.
 
-The figures here are those of sign-off run 03, which rebuilt both levels
-after release 1.0 (commit e2adc6f) with a new tile outline and a new split
-of the tile's word hold budget. Release 1.1 (commit 408a604) is that
-layout, whose release bars passed on the same build, and its hand-off
+The figures here are those of sign-off run 04, which rebuilt both levels
+after release 1.1 (commit 408a604) to count hold cells whole and recover
+them, with the outlines unchanged. Release 1.2 is that layout, whose
+release bars passed on the same build, and its hand-off
 views supersede those of release 1.0.
 
 1. Outline and Placement
@@ -215,7 +215,7 @@ they lie 86.40 + 43.20k um higher.
 
 The chip does not connect the tile, whose views come with the column's for
 flat timing and the IR maps. The tile's pins are listed below as its LEF
-places them (sign-off run 03), with x for north and south pins and y for side
+places them (sign-off run 04), with x for north and south pins and y for side
 pins. North and south pins use every second M3 and M5 track, and bit i of
 ``in_*`` and ``out_*`` lies at the same x on both edges. The span of each
 channel is given in section 2.2.
@@ -359,18 +359,18 @@ arrival inside each model is listed below.
    View            Clock pins         Modes in the arcs     Mean register arrival (ps)
    ==============  =================  ====================  ==================================
    tile Liberty    ``clk``            func, shift, capture  94.1 slow, 70.2 typical, 56.8 fast
-   column Liberty  ``clk``, ``pclk``  func                  base 465.9 at SS, 247.7 at FF
-                                                            tiles 446.8 to 455.7 at SS
-                                                            tiles 259.6 to 268.1 at FF
+   column Liberty  ``clk``, ``pclk``  func                  base 467.1 at SS, 233.5 at FF
+                                                            tiles 451.2 to 459.7 at SS
+                                                            tiles 261.8 to 270.0 at FF
    ==============  =================  ====================  ==================================
 
 The tile's figures are those that the README beside its views prints, from
-an ideal edge at the pin, for the layout of sign-off run 03. The tile's
+an ideal edge at the pin, for the layout of sign-off run 04. The tile's
 model is written with scan enable and test mode free, so it holds the arcs
-of all three modes. The sign-off's clock latency of the tile, 123.8 ps in
-sign-off run 03, is measured with the BUFx8 that the tile's constraints put
+of all three modes. The sign-off's clock latency of the tile, 124.6 ps in
+sign-off run 04, is measured with the BUFx8 that the tile's constraints put
 at the pin, and is not the model's figure. The column's figures are flat
-timing's on the final netlists of sign-off run 03, which count a BUFx8
+timing's on the final netlists of sign-off run 04, which count a BUFx8
 driving ``clk`` from an ideal edge at its input. The model leaves that
 buffer out. The column's model holds ``test_mode`` and ``scan_en`` at 0 and
 has no arc from a test clock, so shift and capture are timed from the
@@ -378,7 +378,7 @@ netlist, the SPEF and the SDC of those modes.
 
 The port budgets of section 2 count from the column's mean register arrival,
 not from its pins. They hold as written when the chip clocks the fetch
-unit's and the slices' registers at that arrival, about 466 ps at SS and 248
+unit's and the slices' registers at that arrival, about 467 ps at SS and 234
 ps at FF after the edge at the input of the buffer that drives the column's
 ``clk`` pin.
 
@@ -402,11 +402,11 @@ mode.
 The sign-off timed the four test clocks with edges exactly 1.25 ns apart at
 the pins and a clock uncertainty of 30 ps for setup and 10 ps for hold,
 which is the only allowance made for skew between them. Skew beyond it was
-not analysed. The worst slack in shift and capture is +393.4 ps for setup at
-SS and +9.4 ps for hold at FF (sign-off run 03). Inside the column the
-inter-tile skew is 8.9 ps at SS and 8.5 ps at FF, against 20 ps, and the
-skew between the port registers is 9.4 ps at SS, against 50 ps (sign-off
-run 03).
+not analysed. The worst slack in shift and capture is +404.2 ps for setup at
+SS and +6.1 ps for hold at FF (sign-off run 04). Inside the column the
+inter-tile skew is 8.5 ps at SS and 8.2 ps at FF, against 20 ps, and the
+skew between the port registers is 4.3 ps at SS, against 50 ps (sign-off
+run 04).
 
 4. Resets
 =========
@@ -535,7 +535,7 @@ base and every tile. The segments of a chain are listed below in shift order
    chain                      3,200 to 3,217
    =========================  ====================================  =====================
 
-The chains hold 3,200 to 3,217 flops, 0.53% apart (sign-off run 03). A
+The chains hold 3,200 to 3,217 flops, 0.53% apart (sign-off run 04). A
 lockup latch adds no shift cycle, so a pattern takes 3,217 shift cycles,
 16.1 us at 200 MHz, and its capture. The chain definitions give each segment
 on one line, with its input and output, flop count, inversion count, lockup
@@ -597,10 +597,10 @@ listed below.
 6.3 Load
 --------
 
-The column drew 79.96 mW at TT in the sustained workload run and 23.98 mW in
-the chain shift run, the tiles included at 7.757 mW and 2.388 mW each
-(sign-off run 03). At the 0.7 V of the typical corner the functional figure
-is about 114 mA, or about 13 mA for each VDD pad if the pads share it evenly.
+The column drew 81.69 mW at TT in the sustained workload run and 24.76 mW in
+the chain shift run, the tiles included at 7.898 mW and 2.446 mW each
+(sign-off run 04). At the 0.7 V of the typical corner the functional figure
+is about 117 mA, or about 13 mA for each VDD pad if the pads share it evenly.
 
 6.4 IR drop shares
 ------------------
@@ -617,13 +617,13 @@ are listed below.
    ======  =============  ==================  ===============  ================
    Level   Share at peak  Measured from       Func, VDD / VSS  Shift, VDD / VSS
    ======  =============  ==================  ===============  ================
-   tile    0.5%           the tile's M6 pins  0.266% / 0.263%  0.077% / 0.077%
-   column  1.9%           the M9 pads         1.411% / 1.344%  0.443% / 0.401%
-   both    2.4%           the M9 pads         1.677% / 1.607%  0.520% / 0.478%
+   tile    0.5%           the tile's M6 pins  0.270% / 0.270%  0.075% / 0.073%
+   column  1.9%           the M9 pads         1.406% / 1.334%  0.447% / 0.415%
+   both    2.4%           the M9 pads         1.676% / 1.604%  0.522% / 0.488%
    ======  =============  ==================  ===============  ================
 
 The figures of both levels are the worst drops of each rail in the four
-configurations of sign-off run 03.
+configurations of sign-off run 04.
 
 6.5 The chip's own drop
 -----------------------
@@ -643,12 +643,12 @@ power.
    func, VDD      2.10%        0.90% (6.3 mV)
    func, VSS      2.01%        0.99% (6.9 mV)
    shift, VDD     0.65%        2.35% (16.5 mV)
-   shift, VSS     0.60%        2.40% (16.8 mV)
+   shift, VSS     0.61%        2.39% (16.7 mV)
    =============  ===========  =================
 
 The millivolts are of the 0.7 V of the typical corner. Adding the worst drop
 of each level is pessimistic, because the column's worst drop lies in the
-base's south corners, away from the tiles (sign-off run 03). A chip drop
+base's south corners, away from the tiles (sign-off run 04). A chip drop
 above these figures breaks the 3% limit in that mode.
 
 The IR maps of both levels in both modes are drawn from the four sign-off
@@ -689,7 +689,7 @@ Inside each area the tile has no cell and no routing on M1 to M6, supply
 included. Its rows, taps and rails stop at the area's west edge, and its M5
 and M6 straps end at the area's edges. The column places no cell and no
 signal wire over the area on any layer. The keep-out check found all eight
-areas clean at both levels (sign-off run 03).
+areas clean at both levels (sign-off run 04).
 
 7.3 M7 window and supply
 ------------------------
@@ -729,25 +729,27 @@ change to the column's layout.
 Each level is signed off in two configurations with the same limits. Each
 times func, shift and capture at SS and FF with extracted parasitics and 5%
 OCV, and the two differ only in the power run behind power and IR drop. They
-are listed below with their results in sign-off run 03.
+are listed below with their results in sign-off run 04.
 
 .. table::
 
    ================  =============================  =======================  ======================================
-   Configuration     Make target                    Power and IR drop from   Result in sign-off run 03
+   Configuration     Make target                    Power and IR drop from   Result in sign-off run 04
    ================  =============================  =======================  ======================================
    ``tile-func``     ``make tile-signoff``          sustained workload run   SIGNOFF PASS
    ``tile-shift``    ``make tile-signoff-shift``    chain shift run          SIGNOFF PASS
    ``column-func``   ``make column-signoff``        sustained workload run,  SIGNOFF PASS
-                                                    tiles at 7.757 mW
+                                                    tiles at 7.898 mW
    ``column-shift``  ``make column-signoff-shift``  chain shift run,         SIGNOFF PASS
-                                                    tiles at 2.388 mW
+                                                    tiles at 2.446 mW
    ================  =============================  =======================  ======================================
 
-Sign-off run 03 rebuilt both levels from RTL on a fresh clone of commit
-408a604 with an empty build folder (``make signoff``), ran the four
-configurations and wrote the hand-off views from that build. The release
-bars of all four then passed on the same build, which makes it release 1.1.
+Sign-off run 04 rebuilt both levels from RTL on a fresh clone of commit
+055deab with an empty build folder (``make signoff``), ran the four
+configurations and wrote the hand-off views from that build, after a
+correction of the recorded figures alone (``runs/release_1_2.rst``). The
+release bars of all four then passed on the same build, which makes it
+release 1.2.
 The tile's power in the column's runs is read from the tile's own runs of
 the same build.
 
@@ -793,20 +795,20 @@ The following was not checked, or was checked in part only.
 - The column's sign-off times the tiles through the tile's Liberty. Flat
   timing through the tiles covers func, capture and shift at SS and FF,
   every scan crossing and its lockup latch included, and compares the
-  model's slack with the flat slack at every tile pin (sign-off run 03).
-  Flat hold between registers at FF, +4.4 ps, is 5.0 ps below the column's
+  model's slack with the flat slack at every tile pin (sign-off run 04).
+  Flat hold between registers at FF, +5.8 ps, is 0.3 ps below the column's
   sign-off figure. In shift the column's constraints cut hold at the
   tiles' functional inputs, which flat timing times instead.
 - No skew between the four test clock pins was analysed beyond the clock
   uncertainty (section 3.4).
 - IR drop is static. Power comes from one workload run in each mode, and in
   the column's analysis each tile counts as a fixed figure, not by its cells
-  (sign-off run 03). No dynamic drop or electromigration was analysed at
+  (sign-off run 04). No dynamic drop or electromigration was analysed at
   either level.
 - The kit has no antenna rules, so no antenna check ran at either level, and
   the LEF views carry no antenna data.
 - The kit has no sign-off decks. DRC ran the flow's KLayout deck, which
-  found no marker at either level (sign-off run 03), and which checks a
+  found no marker at either level (sign-off run 04), and which checks a
   die of the column's size on a sample of one in five of its 10 um
   windows. The tile is checked whole, and the router's check of the whole
   column found no violation. LVS holds each cell to its library's layout
@@ -816,14 +818,15 @@ The following was not checked, or was checked in part only.
   cells alone.
 - No test patterns were generated and no fault coverage is known. The chains
   were proved by a zero-delay simulation of a flush and a random pattern
-  through every chain (9,667 cycles, no mismatch, sign-off run 03). Capture
+  through every chain (9,667 cycles, no mismatch, sign-off run 04). Capture
   was timed but not simulated.
 - The four-state check that no output is unknown after the minimum resets
   ran on the RTL.
-- The hold-buffer share counts the cells that hold repair inserted. HB
-  delay cells under other names, mostly port buffers that sizing shrank,
-  add 9.15% of the tile's cell area and 1.08% of the column's, which would
-  put the tile over the 8% limit if they counted (sign-off run 03).
+- Hold cells are counted whole, every delay cell and every buffer of hold
+  repair. They take 4.73% of the tile's cell area and 5.32% of the
+  column's (sign-off run 04). About half of the tile's 938 delay cells
+  under other names, port buffers that hold repair sized up, would keep
+  10 ps of hold as a BUFx2 on routed parasitics.
 - The droop monitor has no signal access (section 7.4).
 
 10. Hand-off Views

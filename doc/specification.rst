@@ -388,7 +388,7 @@ The tile figures at N = 20 are listed below. The cell and timing figures
 come from ``make tile-place`` at commit 61d4dc1, on the first outline. The
 outline, its area and both utilizations are those of the outline derived
 again in sign-off run 03, as ``make check-floorplan`` and ``make
-check-floorplan-final`` measured them.
+check-floorplan-final`` measured them in sign-off run 04.
 
 .. table::
 
@@ -404,7 +404,7 @@ check-floorplan-final`` measured them.
    rows and sites                              136 x 1,360
    area less the keep-out                      2,596.7 um2
    utilization at placement                    57.7%
-   utilization at the final database           58.3%
+   utilization at the final database           58.5%
    setup WNS and TNS at SS, before the tree    +245.5 ps, 0
    hold WNS at FF                              +2.0 ps
    ==========================================  ===============================

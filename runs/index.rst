@@ -235,6 +235,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - as sign-off 03
      - 408a604
+   * - `sign-off 04 and release 1.2 <release_1_2.rst>`_, both levels
+     - SIGNOFF PASS, all four; release bars passed; hold cells counted whole, 4.73% (tile) and 5.32% (column)
+     - +62.7 (column), +57.9 (tile)
+     - 0
+     - +6.1 (column), +7.8 (tile)
+     - 0
+     - 0
+     - 4,452.0 (column), 1,505.7 (tile)
+     - 922e25e
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
