@@ -272,3 +272,9 @@ Release 1.2 is commit 922e25e and supersedes release 1.1.
   into tile 0 through the tile's model, not flat.
 - Power and IR drop are static, the scan simulation has no delays, and no
   test patterns were generated.
+
+9. CI
+=====
+
+``.ci/run`` passed on a fresh clone of commit c522e4e, with an empty HOME,
+in 5 min 16 s. The commit after it adds this section alone.
