@@ -158,6 +158,7 @@ COLUMN_ORFS      = ICU_MODE=flow $(COLUMN_PIN) $(MAKE) --no-print-directory -f $
                    SYNTH_NETLIST_FILES=$(abspath $(COLUMN_NETLIST)) \
                    DONT_USE_CELLS="$(PNR_DONT_USE)" \
                    PRE_GLOBAL_ROUTE_TCL=$(abspath tools/column_route.tcl) \
+                   ECO_OPTIONS_TCL=$(abspath tools/column_eco.tcl) \
                    DIE_AREA="$(column_die)" CORE_AREA="$(column_die)" \
                    -o $(COLUMN_RESULTS)/1_2_yosys.v -o $(COLUMN_RESULTS)/1_2_yosys.sdc
 
@@ -176,7 +177,7 @@ COLUMN_CTS_INPUTS       := flow/column/route.mk flow/column/clock_cells.tcl flow
                            flow/common/wire_rc.tcl
 COLUMN_GRT_INPUTS       := tools/column_route.tcl
 
-COLUMN_ECO_INPUTS       := flow/column/eco.tcl flow/common/hold_trim.tcl
+COLUMN_ECO_INPUTS       := flow/column/eco.tcl flow/common/hold_trim.tcl tools/column_eco.tcl
 
 # The flow tracks neither the netlist beside it nor the hooks. Each stage
 # keeps a digest of such inputs, and a stage whose inputs read differently
