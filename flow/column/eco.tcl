@@ -73,14 +73,16 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 # The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone, as
-# after the tree. On extracted wires the repair pads only the ends that miss
-# the margin, since padding ends that meet it took over 2,000 buffers.
+# after the tree. Options of the router's own for that repair come from the
+# tool layer.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set hold_options {}
+if {[info exists ::env(ECO_OPTIONS_TCL)]} { source $::env(ECO_OPTIONS_TCL) }
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $delay_cells
 detailed_placement
 
