@@ -277,4 +277,11 @@ Release 1.2 is commit 922e25e and supersedes release 1.1.
 =====
 
 ``.ci/run`` passed on a fresh clone of commit c522e4e, with an empty HOME,
-in 5 min 16 s. The commit after it adds this section alone.
+in 5 min 16 s.
+
+After the release, the column's ECO script was changed to take the router's
+own option of its hold repair from ``tools/column_eco.tcl`` (commits 408bcb2
+and dbf8d47), so that the script keeps to OpenROAD's options. The column
+rebuilt from its routed database with that change gave a final DEF
+identical to sign-off run 04's (SHA-256 ebb8a457...), so release 1.2's
+layout stands. ``.ci/run`` passed again on a fresh clone of commit dbf8d47, in 5 min 11 s.
