@@ -1,5 +1,5 @@
 # ============================================================================
-# analysis.mk : worst paths and hold buffers of both levels
+# analysis.mk : worst paths, hold buffers and the column model
 # ============================================================================
 
 ANALYSIS_BUILD    := $(BUILD)/analysis
@@ -137,3 +137,84 @@ delay-cells:
 	    $(call delay_run,$(level),$(mode),$(corner)) > $(DELAY_DIR)/$(level)_$(mode)_$(corner).log 2>&1 || status=1; \
 	    grep -E "^(INFO|RESULT|ERROR)|delay_cells" $(DELAY_DIR)/$(level)_$(mode)_$(corner).log;))) \
 	exit $$status
+
+# ============================================================================
+# Column timing model against its netlist
+# ============================================================================
+
+# The column's Liberty is loaded as one cell under a top of its own, without
+# derates, and the final netlist with its SPEF, the tile's Liberty and the
+# column's derates, one corner a session. Both take the same zero port
+# budgets from ideal clock edges, and the model may be optimistic at no port
+# by more than the limit. COLUMN_MODEL_DERATE=1 puts the column's derates on
+# the model session as well, for a Liberty written without them.
+COLUMN_MODEL_DIR     := $(ANALYSIS_BUILD)/column_model
+COLUMN_MODEL_LIMIT   := 5
+COLUMN_MODEL_THREADS ?= 2
+COLUMN_MODEL_JOBS    ?= 2
+COLUMN_MODEL_DERATE  ?= 0
+COLUMN_MODEL_VIEWS   := model netlist
+COLUMN_MODEL_RUNS    := $(foreach corner,$(ANALYSIS_CORNERS),$(foreach view,$(COLUMN_MODEL_VIEWS),$(corner)_$(view)))
+
+# $(1) view, $(2) corner, $(3) column Liberty, $(4) folder
+column_model_run = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_LIBS="$(strip $(call kit_libs,$(ANALYSIS_KIT_$(2))))" \
+                   MODEL_COLUMN_LIB=$(strip $(3)) MODEL_NETLIST=$(COLUMN_VIEWS_OUT)/icu_column.v \
+                   MODEL_SPEF=$(COLUMN_VIEWS_OUT)/icu_column_$(2).spef MODEL_TILE_LIB=$(TILE_VIEWS_OUT)/icu_tile_$(2).lib \
+                   MODEL_DERATE=$(COLUMN_MODEL_DERATE) MODEL_DIR=$(strip $(4)) MODEL_TABLE=$(strip $(4))/$(2)_$(1).ports \
+                   sta -no_init -exit -threads $(COLUMN_MODEL_THREADS) scripts/column_model.tcl
+
+# $(1) corner, $(2) folder
+column_model_compare = tclsh scripts/column_model_compare.tcl $(1) $(2)/$(1)_model.ports $(2)/$(1)_netlist.ports \
+                       $(COLUMN_MODEL_LIMIT)
+
+# Each session leaves its log and status; the comparison judges.
+.PHONY: $(addprefix column-model-run-,$(COLUMN_MODEL_RUNS))
+$(addprefix column-model-run-,$(COLUMN_MODEL_RUNS)): column-model-run-%:
+	@mkdir -p $(COLUMN_MODEL_DIR)
+	@$(call column_model_run,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)), \
+	    $(COLUMN_VIEWS_OUT)/icu_column_$(word 1,$(subst _, ,$*)).lib,$(COLUMN_MODEL_DIR)) \
+	    > $(COLUMN_MODEL_DIR)/$*.log 2>&1; \
+	echo $$? > $(COLUMN_MODEL_DIR)/$*.status
+
+.PHONY: column-model
+column-model:
+	@rm -f $(foreach run,$(COLUMN_MODEL_RUNS),$(COLUMN_MODEL_DIR)/$(run).ports $(COLUMN_MODEL_DIR)/$(run).status)
+	@echo "column-model: $(COLUMN_VIEWS_OUT) with $(TILE_VIEWS_OUT)"
+	@$(MAKE) --no-print-directory -j $(COLUMN_MODEL_JOBS) $(addprefix column-model-run-,$(COLUMN_MODEL_RUNS))
+	@status=0; \
+	for run in $(COLUMN_MODEL_RUNS); do \
+	    grep -E "^(ERROR|INFO)|column_model" $(COLUMN_MODEL_DIR)/$$run.log; \
+	    [ "$$(cat $(COLUMN_MODEL_DIR)/$$run.status 2>/dev/null)" = 0 ] || { \
+	        echo "ERROR session $$run failed: $(COLUMN_MODEL_DIR)/$$run.log"; status=1; }; \
+	done; \
+	$(foreach corner,$(ANALYSIS_CORNERS), \
+	    $(call column_model_compare,$(corner),$(COLUMN_MODEL_DIR)) > $(COLUMN_MODEL_DIR)/$(corner).txt 2>&1 || status=1; \
+	    cat $(COLUMN_MODEL_DIR)/$(corner).txt;) \
+	exit $$status
+
+# The bad case takes 20 ps off the setup arcs of one fetch input in the
+# fast model, which the check must find at that pin.
+COLUMN_MODEL_CASE     := $(CHECKS_BUILD)/cases/column_model
+COLUMN_MODEL_CASE_PIN := fetch_word[5]
+
+.PHONY: column-model-test
+column-model-test:
+	@mkdir -p $(COLUMN_MODEL_CASE)
+	@awk -v pin='pin("$(COLUMN_MODEL_CASE_PIN)")' -v shift=20 ' \
+	    /^ *pin\(/ { inside = index($$0, pin) > 0; setup = 0 } \
+	    /timing\(\)/ { setup = 0 } \
+	    inside && /timing_type : setup_rising/ { setup = 1; edited++ } \
+	    setup && /^ *(values\()?"/ { \
+	        done = ""; rest = $$0; \
+	        while (match(rest, /-?[0-9.]+/)) { \
+	            done = done substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) - shift); \
+	            rest = substr(rest, RSTART + RLENGTH) }; \
+	        $$0 = done rest } \
+	    { print } \
+	    END { if (edited != 1) exit 1 }' \
+	    $(COLUMN_VIEWS_OUT)/icu_column_fast.lib > $(COLUMN_MODEL_CASE)/icu_column_fast.lib
+	$(call expect_failure,column_model_arc,$(CHECKS_BUILD)/cases/column_model_arc.log, \
+	    $(call column_model_run,model,fast,$(COLUMN_MODEL_CASE)/icu_column_fast.lib,$(COLUMN_MODEL_CASE)) \
+	        > $(COLUMN_MODEL_CASE)/fast_model.log 2>&1 && \
+	    $(call column_model_run,netlist,fast,,$(COLUMN_MODEL_CASE)) > $(COLUMN_MODEL_CASE)/fast_netlist.log 2>&1 && \
+	    $(call column_model_compare,fast,$(COLUMN_MODEL_CASE)))

@@ -325,9 +325,10 @@ FLAT_CUT_shift := /(in_valid|in_word|out_valid|out_word)\[[0-9]+\]$$|/(rst_in|rs
 # model in place, by mode
 FLAT_HELD_shift := /scan_en_in$$
 
-# Tile 5 of the first bad case takes its clock through five more buffers.
-# The second has its test clocks in reverse order, so every crossing of the
-# stagger on the way down misses hold.
+# Tile 5 of the first bad case takes its clock through five more buffers,
+# and so does the base's issue register in the second. The third has its
+# test clocks in reverse order, so every crossing of the stagger on the way
+# down misses hold.
 .PHONY: flat-timing-test
 flat-timing-test:
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -337,6 +338,13 @@ flat-timing-test:
 	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_column.spef \
 	    FLAT_SDC=$(CHECK_CASES)/flat_skew.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_skew.rpt \
 	    FLAT_PINS=$(CHECKS_BUILD)/cases/flat_skew.pins \
+	    sta -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_offset,$(CHECKS_BUILD)/cases/flat_offset.log, \
+	    FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	    FLAT_TILE_NETLIST=$(CHECK_CASES)/flat_tile.v FLAT_COLUMN_NETLIST=$(CHECK_CASES)/flat_offset_column.v \
+	    FLAT_TILE_SPEF=$(CHECK_CASES)/flat_tile.spef FLAT_COLUMN_SPEF=$(CHECK_CASES)/flat_offset_column.spef \
+	    FLAT_SDC=$(CHECK_CASES)/flat_skew.sdc FLAT_REPORT=$(CHECKS_BUILD)/cases/flat_offset.rpt \
+	    FLAT_PINS=$(CHECKS_BUILD)/cases/flat_offset.pins \
 	    sta -no_init -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_stagger,$(CHECKS_BUILD)/cases/flat_stagger.log, \
 	    FLAT_CORNER=fast FLAT_MODE=shift FLAT_LIBS="$(FLAT_LIBS_fast)" \
@@ -388,7 +396,7 @@ ir-maps-test:
 checks:
 	@status=0; \
 	for target in "check-cells LEVEL=tile" "check-cells LEVEL=column" check-keepout check-channels \
-	              check-chains scan-shift flat-timing ir-maps; do \
+	              check-chains scan-shift flat-timing column-model ir-maps; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -155,6 +155,7 @@ COLUMN_ORFS      = ICU_MODE=flow $(COLUMN_PIN) $(MAKE) --no-print-directory -f $
                    TILE_LIB_SLOW=$(abspath $(call tile_lib,slow)) \
                    TILE_LIB_FAST=$(abspath $(call tile_lib,fast)) \
                    TILE_GDS="$(TILE_GDS)" \
+                   $(foreach corner,slow fast,TILE_INSERTION_$(corner)=$(abspath $(TILE_COPY)/icu_tile_$(corner).insertion)) \
                    SYNTH_NETLIST_FILES=$(abspath $(COLUMN_NETLIST)) \
                    DONT_USE_CELLS="$(PNR_DONT_USE)" \
                    PRE_GLOBAL_ROUTE_TCL=$(abspath tools/column_route.tcl) \
@@ -176,6 +177,11 @@ COLUMN_CTS_INPUTS       := flow/column/route.mk flow/column/clock_cells.tcl flow
                            flow/column/clock_balance.tcl flow/column/cts_repair.tcl flow/column/legal.tcl \
                            flow/common/wire_rc.tcl
 COLUMN_GRT_INPUTS       := tools/column_route.tcl
+
+# The tile's insertion delay at each corner, which its routed views give
+TILE_INSERTION          := $(if $(filter $(TILE_HANDOFF),$(TILE_SOURCE)), \
+                             $(foreach corner,slow fast,$(TILE_COPY)/icu_tile_$(corner).insertion))
+COLUMN_CTS_INPUTS       += $(TILE_INSERTION)
 
 COLUMN_ECO_INPUTS       := flow/column/eco.tcl flow/common/hold_trim.tcl tools/column_eco.tcl
 
@@ -295,11 +301,22 @@ view_environment = VIEW_DIR=$(COLUMN_VIEWS) FINAL_DB=$(COLUMN_FINAL_DB) \
 
 # The tile's views of every corner must be copied first; a new tile changes
 # the final database as well, which remakes these views.
-$(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/column_views.tcl \
+#
+# The model is written with nominal delay arcs and with check arcs that
+# carry the column's OCV. Its delay arcs then take the derates of the same
+# SDC, late and early, so that the chip times the column's instance without
+# derates. A model left without them is deleted, since its date would pass
+# it as done.
+view_derate = $$(awk '$$1 == "set_timing_derate" && $$2 == "-$(1)" { print $$NF }' $(COLUMN_VIEW_SDC) | sort -u)
+
+$(COLUMN_VIEWS)/icu_column_%.lib: $(COLUMN_FINAL_DB) $(COLUMN_VIEW_SDC) tools/column_views.tcl scripts/derate_liberty.tcl \
     | $(foreach corner,$(COLUMN_CORNERS),$(call tile_lib,$(corner)))
 	$(call view_environment,$*) VIEW_CORNER=$* VIEW_SDC=$(COLUMN_VIEW_SDC) ICU_MODE=func \
 	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_views.tcl \
-	    > $(COLUMN_VIEWS)/$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/$*.log; exit 1; }
+	    > $(COLUMN_VIEWS)/$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/$*.log; rm -f $@; exit 1; }
+	tclsh scripts/derate_liberty.tcl $(call view_derate,late) $(call view_derate,early) $@ $@ \
+	    > $(COLUMN_VIEWS)/derate_$*.log 2>&1 || { cat $(COLUMN_VIEWS)/derate_$*.log; rm -f $@; exit 1; }
+	tail -1 $(COLUMN_VIEWS)/derate_$*.log
 
 # Parasitics come with each corner's view, netlist and abstract with the
 # slow one. The abstract gets the windows at its pins that the tile's got.
