@@ -32,6 +32,8 @@ set spine_cells {
     clock_spine_upper      BUFx12_ASAP7_75t_R   5
 }
 set leaf_master BUFx16f_ASAP7_75t_R
+set base_leaf_master  BUFx16f_ASAP7_75t_R
+set pair_stage_master BUFx2_ASAP7_75t_R
 
 set root_mux [clock_cells::cell u_root_mux.u_mux]
 set spine_x  [lindex [centre [[[lindex $tiles 0] findITerm clk] getBBox]] 0]
@@ -69,6 +71,8 @@ clock_cells::drive $cells(clock_spine_upper)  clock_spine_pairs_upper [list [[li
 
 # The upper tile's leaf net crosses the lower tile on M7. The router makes
 # the lower one's as long, so that both tiles of a pair see the same wire.
+# A BUFx2 between the pair mux and its two leaves keeps the tiles as far
+# behind the mux as the base's own tree, which hangs from pair mux 0.
 foreach mux $pair_muxes {
     set pair [lsearch -exact $pair_muxes $mux]
     set box  [$mux getBBox]
@@ -81,10 +85,35 @@ foreach mux $pair_muxes {
         clock_cells::drive $leaf clock_tile_$k [list $clock_pin]
         lappend leaves [$leaf findITerm A]
     }
-    foreach iterm $leaves { $iterm connect $pair_net }
+    set stage [clock_cells::add $pair_stage_master clock_pair_stage_$pair [expr {[$box xMax] + 1}] [$box yMin]]
+    clock_cells::drive $stage clock_pair_$pair $leaves
+    [$stage findITerm A] connect $pair_net
     $pair_net setSigType CLOCK
     lappend clock_cells::nets $pair_net
 }
+
+# ----------------------------------------------------------------------------
+# Base leaf
+# ----------------------------------------------------------------------------
+
+# The base's tree hangs from pair mux 0 beside tile 0's leaf, as a ninth
+# leaf. Pair mux 0 passes test_clk0 whenever it leaves the spine, which the
+# root mux then carries too, so its output is the root mux's clock in every
+# mode. The base and tiles 0 and 1 thus share their clock down to that mux
+# in func, capture and shift, and below it each side has a leaf and a tree
+# of small stages.
+set pair_box  [[lindex $pair_muxes 0] getBBox]
+set base_leaf [clock_cells::add $base_leaf_master clock_base_leaf \
+                   [expr {[$pair_box xMin] - round(3 * $unit)}] [$pair_box yMin]]
+set base_net  [odb::dbNet_create $block clock_base]
+$base_net setSigType CLOCK
+[$base_leaf findITerm Y] connect $base_net
+set base_loads {}
+foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $cells(clock_spine_root)} { lappend base_loads $iterm }
+}
+foreach iterm $base_loads { clock_cells::rewire $iterm $base_net }
+[$base_leaf findITerm A] connect [[[lindex $pair_muxes 0] findITerm Y] getNet]
 
 # ----------------------------------------------------------------------------
 # Test clock lines

@@ -13,26 +13,71 @@ estimate_parasitics -placement
 # Spine report
 # ----------------------------------------------------------------------------
 
-# Arrival at each tile's clock pin against the base registers' mean. The
-# tile's own insertion delay, from its timing view, comes on top of it.
+# Mean arrival in ps of the given pins' rising clk edge at one corner,
+# midway between early and late
+proc corner_mean {pins corner} {
+    set values {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        set at [string first "(clk ^) r " $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+            error "spine report: no arrival of clk at [get_full_name $pin], $corner"
+        }
+        lappend values [expr {($early + $late) / 2}]
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The base registers that launch into tile 0: its issue registers and the
+# chain-end latches
+proc tile0_launchers {} {
+    set inputs [get_pins -filter "direction == input" {gen_tile[0].u_tile/*}]
+    set clock_pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $start]]/CLK"]
+        if {$clock_pin ne ""} { lappend clock_pins $clock_pin }
+    }
+    if {![llength $clock_pins]} { error "spine report: no base register launches into tile 0" }
+    return $clock_pins
+}
+
+# The tile's own insertion delay at each corner, as its routed views give it
+proc tile_insertion {corner} {
+    set name TILE_INSERTION_$corner
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} { return "" }
+    set file [open $::env($name)]
+    set value [string trim [read $file]]
+    close $file
+    if {![string is double -strict $value]} { error "spine report: $::env($name) holds no delay" }
+    return $value
+}
+
 proc spine_report {file_name} {
-    set report [open $file_name w]
+    set report    [open $file_name w]
+    set launchers [tile0_launchers]
+    set tiles     [lsort -dictionary [lmap pin [get_pins {gen_tile[*].u_tile/clk}] { get_full_name $pin }]]
     foreach corner {slow fast} {
-        puts $report [format "%-32s %10.1f" "base mean arrival $corner (ps)" [mean_clock_arrival clk $corner]]
-    }
-    set pins {}
-    foreach pin [get_pins {gen_tile[*].u_tile/clk}] { lappend pins [list [get_full_name $pin] $pin] }
-    set lates  {}
-    set earlies {}
-    foreach item [lsort -dictionary -index 0 $pins] {
-        lassign $item name pin
-        lappend lates   [get_property $pin arrival_max_rise]
-        lappend earlies [get_property $pin arrival_min_rise]
-        puts $report [format "%-32s %10.1f %10.1f" "$name late, early (ps)" [lindex $lates end] [lindex $earlies end]]
-    }
-    foreach kind {late early} values [list $lates $earlies] {
-        puts $report [format "%-32s %10.1f" "tile pin spread $kind (ps)" \
-            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+        set insertion [tile_insertion $corner]
+        set base [corner_mean $launchers $corner]
+        puts $report "corner $corner"
+        puts $report [format "  %-34s %8.1f" "base mean, all registers" [mean_clock_arrival clk $corner]]
+        puts $report [format "  %-34s %8.1f  (%d registers)" "base mean, launching into tile 0" $base [llength $launchers]]
+        if {$insertion eq ""} {
+            puts $report "  tile insertion                     not given, routed tile views missing"
+        } else {
+            puts $report [format "  %-34s %8.1f" "tile insertion" $insertion]
+        }
+        puts $report [format "  %-24s %8s %8s %8s" tile pin registers offset]
+        foreach name $tiles {
+            set pin [corner_mean [get_pins $name] $corner]
+            if {$insertion eq ""} {
+                puts $report [format "  %-24s %8.1f" [lindex [split $name /] 0] $pin]
+            } else {
+                set registers [expr {$pin + $insertion}]
+                puts $report [format "  %-24s %8.1f %8.1f %+8.1f" [lindex [split $name /] 0] $pin $registers [expr {$registers - $base}]]
+            }
+        }
     }
     close $report
 }

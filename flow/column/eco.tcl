@@ -74,7 +74,9 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 # The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone, as
 # after the tree. Options of the router's own for that repair come from the
-# tool layer.
+# tool layer. Hold repair keeps 70 ps of setup slack, so that no hold cell
+# lands on the paths that set the setup margin, and sizing then takes back
+# what the hold cells cost on paths below 60 ps.
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_route -start_incremental
 repair_design
@@ -82,8 +84,9 @@ repair_timing -setup -setup_margin 0
 unset_dont_use $delay_cells
 set hold_options {}
 if {[info exists ::env(ECO_OPTIONS_TCL)]} { source $::env(ECO_OPTIONS_TCL) }
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin 70 {*}$hold_options
 set_dont_use $delay_cells
+repair_timing -setup -setup_margin 60 -skip_buffering
 detailed_placement
 
 set touched {}

@@ -198,42 +198,67 @@ proc hold_trim::run {margin} {
         if {$left < [dict get $predicted $scene]} { dict set predicted $scene $left }
     }
 
-    # Loads of the chosen cells, whose nets are routed again
-    set loads {}
+    # Nets on either side of each chosen cell, one of which takes its loads
+    set sides [dict create]
     foreach name $chosen {
-        set net [[[$block findInst $name] findITerm Y] getNet]
-        foreach iterm [$net getITerms] {
-            set inst [[$iterm getInst] getName]
-            if {$inst ni $chosen} { lappend loads [list pin $inst [[$iterm getMTerm] getName]] }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [llength [get_cells $name]] != 1} {
+            error "hold_trim: $name does not name one cell"
         }
-        foreach bterm [$net getBTerms] { lappend loads [list port [$bterm getName]] }
+        dict set sides $name [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
     }
 
     # The removal is given names only. An empty or unknown name makes it
     # take out every buffer in the design, the clock tree's too.
     set count_before [llength [$block getInsts]]
-    foreach name $chosen {
-        if {[$block findInst $name] eq "NULL" || [llength [get_cells $name]] != 1} {
-            error "hold_trim: $name does not name one cell"
-        }
-    }
     if {[llength $chosen] > 0} {
         remove_buffers {*}$chosen
     }
-    set removed [expr {$count_before - [llength [$block getInsts]]}]
-    if {$removed != [llength $chosen]} {
-        error "hold_trim: [llength $chosen] cells chosen but $removed removed"
+    # It refuses a buffer that drives a held cell, such as a strip's port
+    # buffer, and such a buffer is taken out here: its loads move to its
+    # input net, and a held load stays held.
+    set gone {}
+    set refused 0
+    foreach name $chosen {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend gone $name
+            continue
+        }
+        set in_net  [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {[llength [$out_net getBTerms]] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch] || [$inst isDoNotTouch]} {
+            incr refused
+            continue
+        }
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $in_net
+            $load setDoNotTouch $held
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        lappend gone $name
     }
+    set removed [expr {$count_before - [llength [$block getInsts]]}]
+    if {$removed != [llength $gone]} {
+        error "hold_trim: [llength $gone] chosen cells gone but $removed cells removed"
+    }
+    if {$refused > 0} { dict set skipped "refused by the removal" $refused }
 
     set touched {}
-    foreach load $loads {
-        lassign $load kind name pin
-        if {$kind eq "pin"} {
-            set net [[[$block findInst $name] findITerm $pin] getNet]
-        } else {
-            set net [[$block findBTerm $name] getNet]
+    foreach name $gone {
+        foreach net_name [dict get $sides $name] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && $net ni $touched} { lappend touched $net }
         }
-        if {$net ne "NULL" && $net ni $touched} { lappend touched $net }
     }
     foreach net $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -241,7 +266,7 @@ proc hold_trim::run {margin} {
 
     # Log
     set groups [dict create]
-    foreach name $chosen {
+    foreach name $gone {
         set names {}
         foreach end [dict get $ends_of $name] {
             set group [group_name $end]
