@@ -2,7 +2,9 @@
 # flat_timing.tcl : column timed flat through its tiles, one corner and mode
 # ============================================================================
 
-set skew_limit_ps 20.0
+set skew_limit_ps    20.0
+set offset_limit_ps  20.0
+set offset_target_ps 10.0
 
 # FLAT_VIEW model times the column with the tile's timing model in place of
 # its netlist, as the column's sign-off does, and only writes the tables.
@@ -61,11 +63,54 @@ proc read_design {view} {
         }
     }
 
+    # The column's sign-off sees the tiles as cells, so its port budgets
+    # count from the mean clock arrival of the base's registers alone. The
+    # tiles' clocks are cut while the constraints are read, so that both
+    # views take that reference, and restored after. The model's clock pin
+    # still takes its arrival over the wire when the pin itself is cut, so
+    # the model's clock is cut at its driver, which must drive it alone.
+    set cut {}
+    foreach tile $tiles {
+        set pin [get_pins $tile/clk]
+        if {$view eq "flat"} {
+            lappend cut {*}[far_side $pin]
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $loads] != 1 || [llength $driver] != 1} {
+            error "the clock of $tile is not driven by a cell of its own"
+        }
+        lappend cut $driver
+    }
+    set_disable_timing $cut
+
     # The constraints give propagated clocks once the tree is built.
     set ::clock_tree_built 1
     set ::env(ICU_MODE) $::env(FLAT_MODE)
     read_sdc [need $::env(FLAT_SDC)]
     set_propagated_clock [all_clocks]
+
+    # Reference register of each clock, none where no base register takes it
+    set pins [dict create]
+    if {[info commands at_mean_arrival] ne ""} {
+        foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+            set words [at_mean_arrival $clock]
+            set at [lsearch -exact $words -reference_pin]
+            dict set pins $clock [expr {$at < 0 ? "" : [lindex $words $at+1]}]
+        }
+    }
+    unset_disable_timing $cut
+
+    set ::references {}
+    dict for {clock pin} $pins {
+        if {$pin eq ""} {
+            lappend ::references [list $clock none -]
+        } else {
+            lappend ::references [list $clock [get_full_name $pin] [format %.2f [clock_arrival $pin]]]
+        }
+    }
     return $tiles
 }
 
@@ -73,21 +118,52 @@ proc read_design {view} {
 # Clock arrival at the tiles' registers
 # ----------------------------------------------------------------------------
 
-# Mean of the early and late arrival at each register, then the mean over
-# the registers of each tile, as the budgets count it.
+# The tile that holds a pin, or base
+proc owner_of {name tiles} {
+    set slash [string first / $name]
+    set owner [expr {$slash > 0 ? [string range $name 0 [expr {$slash - 1}]] : ""}]
+    expr {$owner in $tiles ? $owner : "base"}
+}
+
+# Mean of the early and late arrival at a register's clock pin, empty where
+# no clock reaches it
+proc clock_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+# Arrival at each register, then the mean over the registers of each tile,
+# as the budgets count it
 proc tile_arrivals {tiles} {
     set arrivals [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        set slash [string first / $name]
-        set owner [expr {$slash > 0 ? [string range $name 0 [expr {$slash - 1}]] : ""}]
-        if {$owner ni $tiles} { set owner base }
-        set early [get_property $pin arrival_min_rise]
-        set late  [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} continue
-        dict lappend arrivals $owner [expr {($early + $late) / 2.0}]
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        dict lappend arrivals [owner_of [get_full_name $pin] $tiles] $arrival
     }
     return $arrivals
+}
+
+# Clock pins of the base's registers that launch into a tile: the issue
+# registers, the reset synchronizer and the chain-end lockup latches. The
+# fan-in of tile 0 also reaches tile 1 through the down chain, which is
+# left out.
+proc launching_registers {tile tiles} {
+    set inputs {}
+    foreach pin [get_pins $tile/*] {
+        if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$tile/clk"} continue
+        lappend inputs $pin
+    }
+    if {![llength $inputs]} { return {} }
+    set found {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[is_port $start] || ![get_property $start is_register_clock]} continue
+        if {[owner_of [get_full_name $start] $tiles] ne "base"} continue
+        lappend found $start
+    }
+    return $found
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
@@ -167,6 +243,7 @@ proc reaches_port {loads depth} {
 proc boundary_table {tiles path} {
     set table [open $path w]
     puts $table "# pin setup_ps hold_ps end"
+    foreach reference $::references { puts $table "# reference [join $reference]" }
     set count 0
     foreach tile $tiles {
         foreach pin [get_pins $tile/*] {
@@ -180,8 +257,18 @@ proc boundary_table {tiles path} {
             incr count
         }
     }
-    close $table
     if {!$count} { error "no tile pin was found" }
+
+    # Data ports of the column, at the port itself
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in $clock_ports || [get_property $port direction] ni {input output}} continue
+        puts $table "[get_full_name $port] [worst_of [list $port] slack_max] [worst_of [list $port] slack_min] port"
+    }
+    close $table
     return $count
 }
 
@@ -372,11 +459,20 @@ if {[catch {
     set tiles [read_design $view]
     set pins [boundary_table $tiles $::env(FLAT_PINS)]
     puts "INFO  $corner $mode $view: setup and hold slack of $pins tile pins written to $::env(FLAT_PINS)"
+    foreach reference $::references {
+        lassign $reference clock pin arrival
+        if {$pin eq "none"} {
+            puts "INFO  $corner $mode $view: port budgets on $clock count from the clock edge"
+        } else {
+            puts "INFO  $corner $mode $view: port budgets on $clock count from $pin (clock arrival $arrival ps)"
+        }
+    }
     if {$mode eq "shift"} {
         set crossings [time_crossings [read_chains $::env(FLAT_CHAINS)] $::env(FLAT_REPORT).crossings $view]
     }
     if {$view eq "flat"} {
         set arrivals [tile_arrivals $tiles]
+        set launching [launching_registers [lindex $tiles 0] $tiles]
         lassign [worst_slacks] all_setup all_hold setup hold
     }
 } message]} {
@@ -484,9 +580,8 @@ foreach {kind slack} [list setup $setup hold $hold] {
     }
 }
 
-# The port budgets count from the mean clock arrival, which the flat run
-# takes over the tiles' registers as well, so paths from and to the ports
-# are shown but judged by each level's sign-off.
+# Paths from and to the ports are shown but judged by each level's
+# sign-off.
 foreach {kind slack} [list setup $all_setup hold $all_hold] {
     if {[string is double -strict $slack]} { puts "INFO  $corner $mode worst $kind slack with the ports [ps $slack] ps" }
 }
@@ -508,7 +603,7 @@ foreach tile $tiles {
 }
 if {[dict exists $arrivals base]} {
     set base [mean [dict get $arrivals base]]
-    puts "INFO  base: [llength [dict get $arrivals base]] registers, mean clock arrival [ps $base] ps"
+    puts "INFO  $corner $mode base: [llength [dict get $arrivals base]] registers, mean clock arrival [ps $base] ps"
 }
 
 # In shift the tile pairs take staggered clocks, so the skew limit holds in
@@ -528,6 +623,44 @@ if {$mode ne "shift"} {
         incr misses
     } else {
         puts "PASS  $text, at most $skew_limit_ps ps"
+    }
+}
+
+# Offset from the base
+#
+# The base's registers launch into tile 0 as one tile does into the next,
+# so tile 0's clock may differ from theirs by the inter-tile skew at most.
+# The fast corner in func and capture is held to the tighter target. In
+# shift tile 1 shifts with tile 0 and the base on the same test clock, and
+# is judged alike.
+set launch_arrivals {}
+foreach pin $launching {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend launch_arrivals $arrival }
+}
+if {![llength $launch_arrivals]} {
+    puts "ERROR no clocked register of the base launches into [lindex $tiles 0]"
+    puts "flat_timing: FAIL, the check could not run"
+    exit 1
+}
+set launch [mean $launch_arrivals]
+puts "INFO  $corner $mode base: [llength $launch_arrivals] registers launch into [lindex $tiles 0], mean clock arrival [ps $launch] ps"
+puts $report "arrival launching [format %.2f $launch]"
+
+set limit $offset_limit_ps
+if {$corner eq "fast" && $mode in {func capture}} { set limit $offset_target_ps }
+foreach tile [lrange $tiles 0 [expr {$mode eq "shift" ? 1 : 0}]] {
+    set arrival [mean [dict get $arrivals $tile]]
+    set offset [expr {$arrival - $launch}]
+    puts $report "offset_ps $tile [format %.2f $offset]"
+
+    set text [format "%s %s clock offset of %s from the base's launching registers %+.1f ps (%.1f against %.1f ps)" \
+                  $corner $mode $tile $offset $arrival $launch]
+    if {abs($offset) > $limit} {
+        puts "MISS  $text, over $limit ps"
+        incr misses
+    } else {
+        puts "PASS  $text, at most $limit ps"
     }
 }
 close $report

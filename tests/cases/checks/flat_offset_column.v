@@ -1,0 +1,22 @@
+module icu_column (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire [8:0] chain;
+  wire [4:0] late;
+  assign q = chain[8];
+  BUFx4_ASAP7_75t_R delay_0 (.A(clk), .Y(late[0]));
+  BUFx4_ASAP7_75t_R delay_1 (.A(late[0]), .Y(late[1]));
+  BUFx4_ASAP7_75t_R delay_2 (.A(late[1]), .Y(late[2]));
+  BUFx4_ASAP7_75t_R delay_3 (.A(late[2]), .Y(late[3]));
+  BUFx4_ASAP7_75t_R delay_4 (.A(late[3]), .Y(late[4]));
+  DFFHQNx1_ASAP7_75t_R issue (.CLK(late[4]), .D(d), .QN(chain[0]));
+  icu_tile \gen_tile[0].u_tile (.clk(clk), .d(chain[0]), .q(chain[1]));
+  icu_tile \gen_tile[1].u_tile (.clk(clk), .d(chain[1]), .q(chain[2]));
+  icu_tile \gen_tile[2].u_tile (.clk(clk), .d(chain[2]), .q(chain[3]));
+  icu_tile \gen_tile[3].u_tile (.clk(clk), .d(chain[3]), .q(chain[4]));
+  icu_tile \gen_tile[4].u_tile (.clk(clk), .d(chain[4]), .q(chain[5]));
+  icu_tile \gen_tile[5].u_tile (.clk(clk), .d(chain[5]), .q(chain[6]));
+  icu_tile \gen_tile[6].u_tile (.clk(clk), .d(chain[6]), .q(chain[7]));
+  icu_tile \gen_tile[7].u_tile (.clk(clk), .d(chain[7]), .q(chain[8]));
+endmodule
