@@ -1,34 +1,34 @@
 name,figure,value
 column-func,bench_head_to_tile7_cycles,10
 column-func,bench_instructions_per_cycle,20
-column-func,cell_area_um2,4451.99
+column-func,cell_area_um2,4412.2
 column-func,core_area_um2,35888.3
 column-func,die_area_um2,35888.3
-column-func,excepted_endpoints,9184
+column-func,excepted_endpoints,9272
 column-func,exceptions,20
-column-func,hold_slack_ns,0.006133
+column-func,hold_slack_ns,0.008768
 column-func,max_delays_ns,6
 column-func,period_ns,1
-column-func,power_mw,81.6943
-column-func,setup_slack_ns,0.062708
+column-func,power_mw,81.1336
+column-func,setup_slack_ns,0.061494
 column-func,synth_cells,15095
-column-func,timed_endpoints,83923
-column-func,wire_length_um,240901
+column-func,timed_endpoints,83998
+column-func,wire_length_um,240833
 column-shift,bench_head_to_tile7_cycles,10
 column-shift,bench_instructions_per_cycle,20
-column-shift,cell_area_um2,4451.99
+column-shift,cell_area_um2,4412.2
 column-shift,core_area_um2,35888.3
 column-shift,die_area_um2,35888.3
-column-shift,excepted_endpoints,9184
+column-shift,excepted_endpoints,9272
 column-shift,exceptions,20
-column-shift,hold_slack_ns,0.006133
+column-shift,hold_slack_ns,0.008768
 column-shift,max_delays_ns,6
 column-shift,period_ns,1
-column-shift,power_mw,24.7599
-column-shift,setup_slack_ns,0.062708
+column-shift,power_mw,24.6445
+column-shift,setup_slack_ns,0.061494
 column-shift,synth_cells,15095
-column-shift,timed_endpoints,83923
-column-shift,wire_length_um,240901
+column-shift,timed_endpoints,83998
+column-shift,wire_length_um,240833
 tile-func,bench_head_to_tile7_cycles,10
 tile-func,bench_instructions_per_cycle,20
 tile-func,cell_area_um2,1505.66
