@@ -224,6 +224,30 @@ may lead by the skew. The input budget is therefore
 which leaves 470 ps inside for the output path and 400 ps, setup included,
 for the input path. The same holds from the base's issue register to tile 0.
 
+The skew term covers the base too. The base's issue registers and its
+chain-end latches launch into tile 0 as a tile launches into the next, so
+the mean clock arrival of those base registers and that of tile 0's
+registers may lie at most 20 ps apart, at SS and FF and in func, capture
+and shift. In shift the bound holds for tiles 1 and 0 alike, since the base
+shifts with them on ``test_clk0``. The project aims at 10 ps at FF in func
+and capture, where hold is tightest.
+
+A tree balanced at one corner meets such a bound at the other only if both
+of its sides scale alike, because the offset at the other corner is the
+difference of the two sides' delays times the difference of their scaling.
+Release 1.2 started the base at the root mux and padded it with BUFx2
+stages, which scale by 2.0 from FF to SS, against 460 ps of spine and tile
+tree, which scale by 1.7. Balanced at SS, it put tile 0 31 ps after the
+base at FF. The base now takes its clock from pair mux 0's output, which
+equals the root mux's in every mode (Column Floorplan, section 8.2), so the
+two sides share all but a leaf, a stage and a tree of small cells each,
+some 125 ps at FF. Both sides scale alike, within the 0.1 that separates
+the two trees, so the offset moves by at most a few ps between corners,
+and the base stage sets it near the middle of the bound. In capture the
+pair mux passes the spine, as in func, and in shift ``test_clk0``'s line,
+so each mode sees func's offset. ``make flat-timing`` judges it in all six
+runs.
+
 For hold, each north and south output holds its bit 40 ps past the edge.
 The next tile, whose clock may lag by 20 ps, then sees no change before
 20 ps, so its input minimum is 20 ps and tile-input hold is met inside the

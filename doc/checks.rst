@@ -38,15 +38,20 @@ are the specification's (sections 6 to 9).
    scan shift                flush and random pattern through every chain on     no mismatch          ``make scan-shift``           ``scan_broken``
                              the final netlists
    flat timing               setup and hold through the tiles, inter-tile        slack 0 ps,          ``make flat-timing``          ``flat_skew``,
-                             clock skew, scan crossings and lockup latches,      skew 20 ps,                                        ``flat_stagger``,
-                             tile model against flat, SS and FF, all modes       all crossings timed                                ``flat_compare``
+                             clock skew, clock offset of tile 0 from the base,   skew 20 ps, offset                                 ``flat_offset``,
+                             scan crossings and lockup latches, tile model       20 ps (10 ps at FF                                 ``flat_stagger``,
+                             against flat, SS and FF, all modes                  in func and capture),                              ``flat_compare``
+                                                                                 all crossings timed
+   column model              column's Liberty against its netlist and SPEF at    optimistic by 5 ps   ``make column-model``         ``column_model_arc``
+                             every data port, setup and hold, SS and FF          at most
    IR maps                   picture and worst drop of every supply net, both    none (drawn only)    ``make ir-maps``              ``ir_bad``
                              levels, func and shift
    ========================  ==================================================  ===================  ============================  ===================
 
 ``make checks`` runs every check, and ``make checks-test`` every bad case
-but the shift simulation's, which cuts a chain of the real design and runs
-as ``make scan-shift-test`` after ``make scan-shift``. The logs go to
+but those of the shift simulation and the column model, which need the
+real design's views and run as ``make scan-shift-test`` after ``make
+scan-shift`` and as ``make column-model-test``. The logs go to
 ``build/checks``. A check reads the final DEF of a level from its hand-off
 views when they exist, and the placed DEF until then.
 
@@ -142,18 +147,58 @@ parasitics and the tile netlist and parasitics read under each of the
 eight tile instances. Each of the six flat runs, SS and FF in func, shift
 and capture, reads the column constraints of its mode and propagates the
 clocks, with one corner's libraries alone. A run misses when its worst
-setup or hold slack between registers is negative. The port budgets count
-from the mean clock arrival of the registers, which a flat run takes over
-the tiles' registers too, so the slack at the ports is reported but judged
-by each level's sign-off.
+setup or hold slack between registers is negative. The slack at the ports
+is reported and judged by each level's sign-off.
+
+6.1 Port reference
+------------------
+
+The port budgets count from the mean clock arrival of the registers that a
+view sees, and the column constraints place each budget at the register
+nearest that mean. The column's sign-off sees the tiles as cells, so its
+mean is taken over the base's registers alone. Every run takes the same
+reference, because the clock inputs of the tiles are cut while the
+constraints are read and restored once they are in. In shift the test
+clocks ``tclk1`` to ``tclk3`` reach no register of the base, so their
+budgets count from the clock edge. Each run reports the reference register
+of every clock and its clock arrival. Each view picks the register nearest
+its own mean, so the two views can name different registers of the base.
+
+6.2 Clock skew and offset
+-------------------------
 
 The clock arrival at a register is the mean of its early and late arrival.
 A tile's arrival is the mean over its flip-flops, and the inter-tile skew is
 the largest difference between the arrivals of any two tiles. The skew of
-adjacent tiles and the base's arrival are reported beside it. In shift the
-tile pairs take staggered clocks, so the skew limit holds in func and
-capture, and shift reports the arrivals alone. The worst paths are written
-to ``build/checks/flat``.
+adjacent tiles is reported beside it. In shift the tile pairs take
+staggered clocks, so the skew limit holds in func and capture alone.
+
+The base's registers launch into tile 0 as one tile does into the next.
+They are the register startpoints outside the tiles in the fan-in of tile
+0's inputs other than ``clk``: the issue registers, the core reset
+synchronizer and the lockup latches at the chain ends. The offset is tile
+0's arrival less the mean arrival of these launching registers. In shift
+tile 1 shifts with tile 0 and the base on ``test_clk0``, so its offset is
+judged as well. A run in which no launching register is found fails. The
+arrival of the base over all its registers is reported. The limits are
+listed below.
+
+.. table::
+
+   ==========================  ==========  ==========
+   Quantity                    SS (ps)     FF (ps)
+   ==========================  ==========  ==========
+   skew, func and capture      20          20
+   offset, func and capture    20          10
+   offset, shift               20          20
+   ==========================  ==========  ==========
+
+The offset of 20 ps is the inter-tile skew budget, and 10 ps at FF is the
+target of the current release. The worst paths are written to
+``build/checks/flat``.
+
+6.3 Scan crossings
+------------------
 
 In shift the run also reads the chain definitions. Every hop of a chain
 that enters or leaves a tile is a scan crossing, 17 on each chain, and a
@@ -174,21 +219,67 @@ input in shift and the model, written in func, cannot see its scan
 selects held. The flat shift runs time those paths with the tile netlist
 and miss when any of them is untimed or has negative slack.
 
+6.4 Model against flat
+----------------------
+
 The same six runs are made again with the tile's timing model in place of
 its netlist and parasitics, as the column's sign-off sees the tile. Each
 run writes the worst setup and hold slack through every tile pin but the
 clock, taken at the leaf pins on the far side of the pin from its driver,
-and whether those paths end at a register or at a port of the column.
-``scripts/flat_compare.tcl`` then sets the two tables side by side for each
-corner and mode and reports, for paths to registers and to ports apart,
-the largest difference and the pin where the model is most optimistic.
-Port budgets count from the mean clock arrival of all the registers that a
-view sees, so the two views differ at the ports by construction. The
-comparison misses when a pin is in one table alone, when the flat run
-times a slack that the model leaves untimed other than the cut holds, or
-when a cut hold is timed with the model or left untimed flat.
+and whether those paths end at a register or at a port of the column. It
+also writes the slack at every data port of the column and the reference
+register of each clock with its arrival. ``scripts/flat_compare.tcl`` then
+sets the two tables side by side for each corner and mode and reports, for
+each group below, the largest difference and the pin where the model is
+most optimistic.
 
-7. IR Drop Maps
+.. table::
+
+   ================  ==================================================
+   Group             Pins
+   ================  ==================================================
+   ``registers``     tile pins whose paths end at registers
+   ``tile_to_port``  tile pins whose paths end at a port of the column
+   ``fetch``         ``fetch_valid``, ``fetch_word``
+   ``sync``          ``sync_notify``
+   ``credit``        ``fetch_credit``, ``sync_ready``
+   ``ctrl``          ``ctrl_west``, ``ctrl_east``
+   ``apb``           APB inputs and outputs
+   ``scan``          ``scan_in``, ``scan_out``
+   ``static``        ``test_mode``, ``scan_en``, ``rst_n``, ``presetn``
+   ================  ==================================================
+
+The comparison misses when the reference registers of a clock in the two
+views lie in a tile or differ in clock arrival by more than 1 ps, since
+every port slack moves with that arrival, when a pin is in one table alone,
+when the flat run times a slack that the model leaves untimed other than
+the cut holds, or when a cut hold is timed with the model or left untimed
+flat. Note that a pin's slack in the tables is the vertex slack, which in
+the flat view can exceed the worst path through the pin when clock
+reconvergence pessimism is removed, so a large difference is confirmed
+from the paths of both views.
+
+7. Column Model
+===============
+
+The column's Liberty is timed as a cell and compared with the column's own
+timing of its final netlist and SPEF, the slow views at SS and the fast
+views at FF, each in a session of its own. One session loads the model as
+the only cell under a top netlist that the check writes, with no derates on
+the model. The other loads the netlist, the SPEF and the tile's Liberty for
+each tile, with the column's derates. Both read the same constraints in
+func: ideal edges of ``clk`` and ``pclk`` at the clock pins, input and
+output delays of 0 against each port's clock, a BUFx8 driving each data
+input and 4 fF on each output. Each session writes the setup and hold
+slack of every data port, and ``scripts/column_model_compare.tcl`` groups
+the ports (fetch, sync, credit, control, APB and the rest) and prints the
+largest difference in each group. The check misses when the model's slack
+exceeds the netlist's by more than 5 ps at any port, when a port is timed
+in one session only, and when a group has no port. The bad case takes
+20 ps off the setup tables of one ``fetch_word`` pin in a copy of the fast
+Liberty.
+
+8. IR Drop Maps
 ===============
 
 The maps are drawn from the voltage files of each sign-off run, one picture

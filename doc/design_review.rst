@@ -305,3 +305,86 @@ none.
        at which ``psel`` and ``penable`` are sampled high with it (Interface
        Specification, section Transfers).
      - ``+test=apb``
+
+4. Change of the Column Clock
+=============================
+
+Release 1.3 moves the base's core tree from the root mux to pair mux 0
+(Column Floorplan, section 8.2). The change was reviewed as the plan was,
+against the requirements and the changed plan alone, before it was built,
+with the cases worked across SS and FF, the three modes and the shift
+stagger. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K-1
+     - With the base's tree hung from the lower branch and tile 0 behind a
+       pair mux, a leaf, a long leaf net and its own tree, nothing sets the
+       base's side to match. If the two trees were equal, tile 0 would lag
+       by the pair mux, about 15 ps at FF and 30 ps at SS, over the 10 ps
+       aim and the 20 ps bound.
+     - serious
+     - The base hangs from pair mux 0's output, which equals the root mux's
+       clock in every mode. Each pair gets a BUFx2 stage in front of its
+       two leaves, the base a leaf and, after the tree, a BUFx16f stage, and
+       the tree builder balances the base against the tiles at SS. The
+       offset is judged at both corners.
+     - ``make flat-timing`` offset lines, all six flat runs; spine report
+       of the flow
+   * - K-2
+     - In shift the base took ``test_clk0`` through the root mux and the
+       spine, and tiles 0 and 1 through the test clock line, so the two
+       shared only the port. The line, balanced at SS with BUFx2 stages,
+       drifts from the spine at FF, and on-chip variation applies to both
+       whole paths. Hold on the down crossing from tile 0 into the base
+       loses that margin.
+     - serious
+     - Fixed with K-1: the base and tiles 0 and 1 share pair mux 0, and so
+       the line, in shift. Every scan crossing is timed flat in shift.
+     - ``make flat-timing`` shift runs, offsets and scan crossings
+   * - K-3
+     - The APB tree is padded with BUFx2 stages to the core tree's time at
+       SS, and in shift and capture both take ``test_clk0``. The padding
+       scales by 2.0 and the core's path by less, so the APB registers
+       come early at FF and paths from them into the core need hold cells.
+     - minor
+     - None. Hold repair pads those paths, and their buffers are counted
+       in the groups ``channels`` and ``base logic`` of ``make
+       hold-buffers``, both small (Release 1.3).
+     - ``make hold-buffers`` on the final column
+   * - K-4
+     - The spine puts some 500 ps of insertion ahead of the base's
+       registers, which seems to leave the credit, ``sync_ready`` and
+       control outputs too little of their external budgets.
+     - none
+     - No fault. The budgets count from the mean clock arrival of the
+       level's registers (Budgets and Sizes, section 3.1), and the column's
+       timing model carries the insertion in its arcs.
+     - sign-off ``slack`` and ``clocks`` of the column
+   * - K-5
+     - ``tclk0`` and ``tclk2`` are complements, and the pair muxes switch on
+       ``scan_en``. A change of ``scan_en`` while the test clocks run can
+       give a pair a runt pulse.
+     - minor
+     - None needed in the design. The test procedure already stops every
+       test clock low before each change of ``scan_en`` (Integration Notes,
+       section Test). The clock muxes are not glitch-free, so the procedure
+       is a requirement on the tester, and no run checks it.
+     - not covered: the scan shift simulation runs without delays and
+       holds ``scan_en`` through the shift
+   * - K-6
+     - The plan named neither the corner at which each padding row is
+       matched nor whether the offset is taken on means or on pairs, and
+       left out the down crossing from tile 0 into the base.
+     - minor
+     - The offset is the difference of mean register arrivals, the padding
+       rows are matched at SS, and every crossing's hold is timed apart
+       (Budgets and Sizes, section 3.3; Column Floorplan, section 8).
+     - ``make flat-timing``

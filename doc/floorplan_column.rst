@@ -253,10 +253,11 @@ on a tree of three levels after the port buffer: BUFx4 leaves over a grid of
 8.1 Spine
 ---------
 
-The tiles' clock is drawn by script and held, as listed below. The spine
-leaves the root mux, climbs the middle of the column over tile 0's clock pin
-and branches as an H-tree, so that the four pair muxes lie at equal distance
-from its centre.
+The tiles' clock and the base's are drawn by script and held, as listed
+below. The spine leaves the root mux, climbs the middle of the column over
+tile 0's clock pin and branches as an H-tree, so that the four pair muxes
+lie at equal distance from its centre. The base's core tree hangs from pair
+mux 0 as a ninth leaf.
 
 .. table::
 
@@ -267,26 +268,62 @@ from its centre.
    spine climb           BUFx16f       channel below tile 1        the centre, 86 um up
    spine centre          BUFx16f       channel below tile 3        both branches, 86 um down and up
    lower, upper branch   BUFx12        channels below tiles 1, 5   two pair muxes, 43 um down and up
+   pair stage (x4)       BUFx2         beside its pair mux         the pair's two tile leaves
    tile leaf (x8)        BUFx16f       beside its pair mux         its tile's ``clk``
+   base leaf             BUFx16f       beside pair mux 0           the base stage
+   base stage            BUFx16f       beside the base leaf        the base's core tree
    ====================  ============  ==========================  ====================================
 
 The upper tile's leaf net crosses the lower tile on M7, and the router
-makes the lower one's as long. The tree builder builds the base's trees
-against the spine, counting the tile's insertion delay from its timing view,
-with a skew limit of 25 ps and no skew on purpose.
+makes the lower one's as long. The tree builder builds the base's core
+tree from the base stage, against the tiles' registers behind their
+leaves, counting the tile's insertion delay from its timing view, with a
+skew limit of 25 ps and no skew on purpose. The base stage is inserted
+after the tree is built.
 
-8.2 Test clock lines
+8.2 Base and tile clocks
+------------------------
+
+The base's issue registers and chain-end latches launch into tile 0 as a
+tile launches into the next, so their clock must track tile 0's at both
+corners and in every mode. Pair mux 0 passes ``test_clk0`` only when
+``test_mode`` and ``scan_en`` are both high, and the root mux then passes
+``test_clk0`` as well, so the output of pair mux 0 is the root mux's clock
+in every mode. The base's tree therefore hangs from it, and the base and
+tiles 0 and 1 share their clock down to that mux in func, capture and shift.
+
+Below the mux both sides are built alike. A tile's clock passes the pair
+stage, its leaf, 40 um of M7 and the tile's own tree of two levels (94.1 ps
+at SS and 56.8 ps at FF, from the tile's views). The base's passes its leaf,
+the base stage and its own tree of small stages. Both sides therefore scale
+alike across corners, and the mean arrival of the base registers that
+launch into tile 0 lies within a few ps of tile 0's at SS and at FF.
+
+The earlier tree started the base at the root mux and padded it with BUFx2
+stages until it met the spine and the tile's insertion delay at SS. The
+padding scaled by 2.0 from FF to SS and the spine by 1.7, so tile 0 was
+13 ps early at SS and 31 ps late at FF in release 1.2. That offset cost 878
+hold buffers on the words into tile 0. The spine report
+(``clock_spine.rpt``) gives at each corner the mean arrival of the base's
+launching registers and of all its registers, each tile pin's arrival, the
+tile's insertion delay from its views, each tile's register mean and its
+offset from the base. The flow reads the insertion delay from the views'
+``icu_tile_<corner>.insertion`` files.
+
+8.3 Test clock lines
 --------------------
 
 ``test_clk1`` to ``test_clk3`` run from the base's west edge to their pair
-muxes with a BUFx8 repeater in every second channel. In shift and capture
-the core and APB registers both take ``test_clk0``, and in shift each pair
-takes its test clock, so after the tree the APB tree and each test clock
-line get a row of BUFx2 at their root until they reach the core tree's
-time: the APB tree at its root, each line in front of its pair mux. The
-lines then arrive at the pair muxes when the spine does, less the test
-clock's port buffer, and the shift stagger of 1.25 ns stays as the tester
-gives it.
+muxes with a BUFx8 repeater in every second channel, and ``test_clk0``
+reaches pair mux 0 from its port buffer. In shift and capture the core and
+APB registers both take ``test_clk0``, and in shift each pair takes its
+test clock, so after the tree the APB tree and each test clock line get a
+row of BUFx2 at their root until they reach the core tree's time at SS: the
+APB tree at its root, each line in front of its pair mux. The lines then
+arrive at the pair muxes when the spine does, less the test clock's port
+buffer, and the shift stagger of 1.25 ns stays as the tester gives it. In
+shift the base follows ``test_clk0``'s line through pair mux 0, together
+with tiles 0 and 1.
 
 9. Routing and Repair
 =====================

@@ -359,18 +359,18 @@ arrival inside each model is listed below.
    View            Clock pins         Modes in the arcs     Mean register arrival (ps)
    ==============  =================  ====================  ==================================
    tile Liberty    ``clk``            func, shift, capture  94.1 slow, 70.2 typical, 56.8 fast
-   column Liberty  ``clk``, ``pclk``  func                  base 467.1 at SS, 233.5 at FF
-                                                            tiles 451.2 to 459.7 at SS
-                                                            tiles 261.8 to 270.0 at FF
+   column Liberty  ``clk``, ``pclk``  func                  base 500.8 at SS, 283.2 at FF
+                                                            tiles 469.7 to 486.1 at SS
+                                                            tiles 271.3 to 280.5 at FF
    ==============  =================  ====================  ==================================
 
 The tile's figures are those that the README beside its views prints, from
-an ideal edge at the pin, for the layout of sign-off run 04. The tile's
+an ideal edge at the pin, for the layout of sign-off runs 04 and 05. The tile's
 model is written with scan enable and test mode free, so it holds the arcs
 of all three modes. The sign-off's clock latency of the tile, 124.6 ps in
 sign-off run 04, is measured with the BUFx8 that the tile's constraints put
 at the pin, and is not the model's figure. The column's figures are flat
-timing's on the final netlists of sign-off run 04, which count a BUFx8
+timing's on the final netlists of sign-off run 05, which count a BUFx8
 driving ``clk`` from an ideal edge at its input. The model leaves that
 buffer out. The column's model holds ``test_mode`` and ``scan_en`` at 0 and
 has no arc from a test clock, so shift and capture are timed from the
@@ -378,9 +378,77 @@ netlist, the SPEF and the SDC of those modes.
 
 The port budgets of section 2 count from the column's mean register arrival,
 not from its pins. They hold as written when the chip clocks the fetch
-unit's and the slices' registers at that arrival, about 467 ps at SS and 234
+unit's and the slices' registers at that arrival, about 501 ps at SS and 283
 ps at FF after the edge at the input of the buffer that drives the column's
-``clk`` pin.
+``clk`` pin. The base registers that launch into tile 0 arrive 8 ps before
+that mean, and tile 0's registers 6.7 ps before them at SS and 5.8 ps after
+them at FF, in every mode (Column Floorplan, section 8.2).
+
+The column's Liberty carries the column's 5% OCV in every delay and check
+arc, so the chip times the column's instance without derates. The chip's own
+derates apply to the chip's cells and nets outside it, and a chip that
+derates every cell sets the derates of the column's instances to 1.0. The
+views step writes the model with nominal delay arcs and with setup and hold
+arcs that include the column's derates. It then scales each delay arc by the
+derates of the column's constraints, 1.05 in the arc's late group and 0.95
+in its early group, which is the one with an ``sdf_cond``. Transition tables
+and the setup, hold, pulse width and period arcs are left as written.
+
+The clock tree arcs are scaled in the same way, 1.05 for
+``max_clock_tree_path`` and 0.95 for ``min_clock_tree_path``, because they
+describe the clock tree that the clock-to-output arcs include. At ``clk``,
+from an ideal edge, they give 398.3 to 498.6 ps at SS and 204.6 to 290.4 ps
+at FF. A chip clock tree that balances to the column's pin should aim at the
+mean register arrival of the table above, not at these arcs. The tile's
+Liberty is left as written, because the column's sign-off applies the
+column's derates to each tile instance.
+
+The column's Liberty is compared with the column's own timing of its final
+netlist and SPEF by ``make column-model``, one corner a session, the slow
+views at SS and the fast views at FF. One session loads the model as the
+only cell under a top netlist of its own, with the column's derates on the
+driving cells and none on the model. The other loads the netlist and SPEF
+with the tile's Liberty for each tile and the column's derates, as the
+column's sign-off times it. Both take the same constraints in func: ideal
+edges of ``clk`` and ``pclk`` at the clock pins, input and output delays of
+0 against the port's clock, a BUFx8 driving each data input, 4 fF on each
+output and no hold check from either reset. The model must be optimistic at
+no port by more than 5 ps in setup or hold, and a slack that only one
+session times fails the check.
+
+The largest differences are listed below as the model's slack less the
+netlist's, so a positive figure is an optimistic model. They are those of
+the release 1.2 views with their Liberty files scaled as above.
+``paddr[0]`` and ``paddr[1]`` drive nothing and are timed in neither
+session.
+
+.. table::
+
+   ===============================  =====  ========  =======  ========  =======
+   Ports                            Count  SS setup  SS hold  FF setup  FF hold
+   ===============================  =====  ========  =======  ========  =======
+   ``fetch_valid``, ``fetch_word``  820    +0.1      +2.4     +0.0      +1.7
+   ``sync_notify``                  1      -5.2      +0.5     -0.0      +0.1
+   APB inputs, ``presetn``          46     +0.1      +0.7     +0.0      +0.3
+   ``rst_n``, ``scan_in``           9      +0.1      +1.0     -0.0      +0.6
+   ``sync_ready``                   1      +0.2      -0.1     +0.1      -0.1
+   ``fetch_credit``                 20     +0.3      +0.1     +0.2      +0.0
+   ``ctrl_west``, ``ctrl_east``     7680   +0.4      +0.1     +0.1      +0.1
+   APB outputs                      34     +0.3      +0.1     -0.0      +0.0
+   ``scan_out``                     8      +0.5      -0.1     +0.2      -0.1
+   ===============================  =====  ========  =======  ========  =======
+
+Every port agrees within 2.4 ps optimistic (hold at ``fetch_word[630]``, SS)
+and 7.7 ps pessimistic (hold at ``psel``, SS), and every output within
+0.6 ps either way. The Liberty files handed off with release 1.2 were
+written before the views step scaled the delay arcs, and carry nominal ones.
+On them the check fails at every output, which is optimistic by 5% of its
+delay from the clock pin in setup and hold alike, by up to 36.4 ps at SS
+(``ctrl_west[1172]``) and 19.7 ps at FF (``ctrl_west[3092]``). A chip that
+reads those files must derate the instance's delay arcs by 0.95 early and
+1.05 late and leave its check arcs as they are. The check does that with
+``COLUMN_MODEL_DERATE=1``, and every port then agrees within the same
+2.4 ps.
 
 3.4 Skew between clock pins
 ---------------------------
@@ -770,7 +838,7 @@ checked.
    LEF                 column sign-off, through its copy with pin  none
                        windows (macro placement, pins against the
                        Liberty)
-   Liberty SS, TT, FF  column sign-off, every corner               none
+   Liberty SS, TT, FF  column sign-off, every corner               column model check, SS and FF (section 3.3)
    Verilog netlist     flat timing, scan shift simulation          flat timing, scan shift simulation
    SPEF SS and FF      flat timing                                 flat timing
    SPEF TT             none                                        none
@@ -789,9 +857,19 @@ database resolves them, and the runs read the constraint files themselves.
 
 The following was not checked, or was checked in part only.
 
-- The column's Liberty and LEF, the SDC views of both levels and the typical
-  SPEF were written from the signed-off databases, but no sign-off run or
-  check of the project reads them.
+- The column's LEF, the SDC views of both levels and the typical SPEF were
+  written from the signed-off databases, but no sign-off run or check of the
+  project reads them.
+- The column's Liberty was compared with its netlist at every data port in
+  func at SS and FF, from ideal clock edges with one driving cell and one
+  output load (section 3.3). Its arcs at other slews and loads, its clock
+  tree and clock pin arcs, pin capacitances and limits, and the typical view
+  were not compared. The model holds no arc of shift or capture. The check
+  finds an optimistic model only, so a model derated twice would pass it.
+- The scaling of the column's delay arcs was checked on copies of the
+  release 1.2 Liberty files alone. No views have been written by the views
+  step since it took the scaling, and the Liberty files handed off with
+  release 1.2 carry nominal delay arcs (section 3.3).
 - The column's sign-off times the tiles through the tile's Liberty. Flat
   timing through the tiles covers func, capture and shift at SS and FF,
   every scan crossing and its lockup latch included, and compares the
@@ -865,6 +943,11 @@ tile's have the same names with ``icu_tile`` and ``ir_tile``.
    ``ir_column_shift_VSS.png``    static IR map, VSS                                shift
    ``icu_column_ir.txt``          worst drop of each rail, with its place           func and shift
    =============================  ================================================  ==============
+
+The column's Liberty files carry the column's 5% OCV in their delay and
+check arcs, and are timed without derates on the column's instance (section
+3.3). The tile's Liberty files are not scaled, since the column's sign-off
+applies the column's derates to each tile instance.
 
 Each line of the column's chain definitions gives one segment in shift
 order: scan-in pin, scan-out pin, flops, inversions, lockup latch (or
