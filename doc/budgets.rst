@@ -241,12 +241,12 @@ tree, which scale by 1.7. Balanced at SS, it put tile 0 31 ps after the
 base at FF. The base now takes its clock from pair mux 0's output, which
 equals the root mux's in every mode (Column Floorplan, section 8.2), so the
 two sides share all but a leaf, a stage and a tree of small cells each,
-some 125 ps at FF. Both sides scale alike, within the 0.1 that separates
-the two trees, so the offset moves by at most a few ps between corners,
-and the base stage sets it near the middle of the bound. In capture the
-pair mux passes the spine, as in func, and in shift ``test_clk0``'s line,
-so each mode sees func's offset. ``make flat-timing`` judges it in all six
-runs.
+some 125 ps at FF. The tree builder balances them at SS, and the base stage
+after its leaf takes up what the builder's skew limit leaves. In sign-off
+run 05 the offset was -6.7 ps at SS and +5.8 ps at FF, so it moved by
+12.5 ps between the corners, against 45 ps before. In capture the pair mux
+passes the spine, as in func, and in shift ``test_clk0``'s line, so each
+mode sees func's offset. ``make flat-timing`` judges it in all six runs.
 
 For hold, each north and south output holds its bit 40 ps past the edge.
 The next tile, whose clock may lag by 20 ps, then sees no change before

@@ -355,9 +355,10 @@ stagger. The findings are listed below.
        scales by 2.0 and the core's path by less, so the APB registers
        come early at FF and paths from them into the core need hold cells.
      - minor
-     - None. Hold repair pads those paths, and their buffers are counted
-       in the groups ``channels`` and ``base logic`` of ``make
-       hold-buffers``, both small (Release 1.3).
+     - None. Hold repair pads those paths, with 123 and 7 buffers in the
+       groups ``channels`` and ``base logic`` of ``make hold-buffers``,
+       0.25% of the column's cell area (Sign-off Run 05 and Release 1.3,
+       section Hold Cells).
      - ``make hold-buffers`` on the final column
    * - K-4
      - The spine puts some 500 ps of insertion ahead of the base's

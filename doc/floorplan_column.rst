@@ -297,7 +297,7 @@ stage, its leaf, 40 um of M7 and the tile's own tree of two levels (94.1 ps
 at SS and 56.8 ps at FF, from the tile's views). The base's passes its leaf,
 the base stage and its own tree of small stages. Both sides therefore scale
 alike across corners, and the mean arrival of the base registers that
-launch into tile 0 lies within a few ps of tile 0's at SS and at FF.
+launch into tile 0 lies 6.7 ps after tile 0's at SS and 5.8 ps before it at FF (sign-off run 05).
 
 The earlier tree started the base at the root mux and padded it with BUFx2
 stages until it met the spine and the tile's insertion delay at SS. The
@@ -398,7 +398,7 @@ are estimates.
 11.2 Routed column
 ------------------
 
-The routed column of sign-off run 04, with the tile of 73.44 x 36.72 um,
+The routed column of sign-off run 05, with the tile of 73.44 x 36.72 um,
 gave the figures below. Cell figures are ``make check-cells LEVEL=column``'s,
 routing figures the flow's logs', and clock arrivals ``make flat-timing``'s,
 on the final netlists with extracted wires, each tile's under its instance.
@@ -409,27 +409,31 @@ on the final netlists with extracted wires, each tile's under its instance.
    Figure                                      Value
    ==========================================  =========================
    die                                         83.808 x 428.22 um
-   cells, without taps, fill and tiles         28,795
-   cell area                                   4,452.0 um2
-   hold cells                                  3,391, 5.32% of the area
-   SLVT cells                                  0.57%
+   cells, without taps, fill and tiles         28,434
+   cell area                                   4,412.2 um2
+   hold cells                                  3,023, 5.44% of the area
+   SLVT cells                                  0.60%
    global route overflow                       0
    detailed route violations                   0
-   wire length                                 240,901 um
-   base mean clock arrival, SS and FF          467.1, 233.5 ps
-   tile mean clock arrival, SS                 451.2 to 459.7 ps
-   tile mean clock arrival, FF                 261.8 to 270.0 ps
+   wire length                                 240,833 um
+   base mean clock arrival, SS and FF          500.8, 283.2 ps
+   base launching into tile 0, SS and FF       492.8, 274.7 ps
+   tile mean clock arrival, SS                 469.7 to 486.1 ps
+   tile mean clock arrival, FF                 271.3 to 280.5 ps
    chains                                      3,200 to 3,217 flops
    ==========================================  =========================
 
-The tiles' registers are clocked 7 to 16 ps before the base's mean at SS
-and 28 to 37 ps after it at FF. Tiles 2, 4 and 6 arrive about 8 ps after
-the others.
+Tile 0's registers are clocked 6.7 ps before the base registers that
+launch into them at SS and 5.8 ps after them at FF, in func, capture and
+shift. The issue registers arrive 8 ps before the base's mean, since the
+tree builder balances the base against the tiles. Tiles 0 and 1 arrive up
+to 8 ps after tiles 2 to 7 at SS, because pair mux 0 also drives the
+base's leaf, and the lower tile of each pair about 8 ps after the upper.
 
 11.3 Sign-off
 -------------
 
-The whole sign-off runs of the column in func and shift (sign-off run 04)
+The whole sign-off runs of the column in func and shift (sign-off run 05)
 both ended in SIGNOFF PASS, with the figures below.
 
 .. table::
@@ -437,18 +441,18 @@ both ended in SIGNOFF PASS, with the figures below.
    ==========================================  =======================
    Figure                                      Value
    ==========================================  =======================
-   setup slack, worst mode and corner          +62.7 ps
-   hold slack, worst mode and corner           +6.1 ps
-   port register skew, clk at SS               4.3 ps of 50 ps
-   clock pin slew at TT                        26.8 ps of 60 ps
-   power, sustained run at TT                  81.69 mW
-   power, shift run at TT                      24.76 mW
-   static drop in func, VDD and VSS            1.406%, 1.334% of 1.9%
-   static drop in shift, VDD and VSS           0.447%, 0.415% of 1.9%
-   cell area                                   4,452.0 um2
-   wire length                                 240,901 um
+   setup slack, worst mode and corner          +61.5 ps
+   hold slack, worst mode and corner           +8.8 ps
+   port register skew, clk at SS               12.8 ps of 50 ps
+   clock pin slew at TT                        26.0 ps of 60 ps
+   power, sustained run at TT                  81.13 mW
+   power, shift run at TT                      24.64 mW
+   static drop in func, VDD and VSS            1.413%, 1.328% of 1.9%
+   static drop in shift, VDD and VSS           0.431%, 0.413% of 1.9%
+   cell area                                   4,412.2 um2
+   wire length                                 240,833 um
    ==========================================  =======================
 
 These figures rest on the tile's timing views. Flat timing across both
-levels, a check of its own, gave an inter-tile skew of 8.9 ps at SS and
-8.5 ps at FF, and hold between registers of +4.4 ps at FF.
+levels, a check of its own, gave an inter-tile skew of 16.3 ps at SS and
+9.2 ps at FF, and hold between registers of +5.8 ps at FF.

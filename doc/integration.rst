@@ -10,11 +10,11 @@ the chip's APB and test logic on the west edge of its base. Power enters
 through bump pads on M9. The behaviour of the ports is defined in the
 interface specification, and the structure and timing in the specification.
 
-The figures here are those of sign-off run 04, which rebuilt both levels
-after release 1.1 (commit 408a604) to count hold cells whole and recover
-them, with the outlines unchanged. Release 1.2 is that layout, whose
-release bars passed on the same build, and its hand-off
-views supersede those of release 1.0.
+The figures here are those of sign-off run 05, which rebuilt both levels
+after release 1.2 (commit 922e25e) with the base's clock taken from pair
+mux 0, with the outlines unchanged and the tile as in sign-off run 04.
+Release 1.3 is that layout, and its hand-off views supersede those of
+release 1.2.
 
 1. Outline and Placement
 ========================
@@ -418,37 +418,35 @@ session times fails the check.
 
 The largest differences are listed below as the model's slack less the
 netlist's, so a positive figure is an optimistic model. They are those of
-the release 1.2 views with their Liberty files scaled as above.
-``paddr[0]`` and ``paddr[1]`` drive nothing and are timed in neither
-session.
+the release 1.3 views (sign-off run 05). ``paddr[0]`` and ``paddr[1]``
+drive nothing and are timed in neither session.
 
 .. table::
 
    ===============================  =====  ========  =======  ========  =======
    Ports                            Count  SS setup  SS hold  FF setup  FF hold
    ===============================  =====  ========  =======  ========  =======
-   ``fetch_valid``, ``fetch_word``  820    +0.1      +2.4     +0.0      +1.7
-   ``sync_notify``                  1      -5.2      +0.5     -0.0      +0.1
+   ``fetch_valid``, ``fetch_word``  820    +0.0      +2.4     +0.0      +1.6
+   ``sync_notify``                  1      -0.0      +0.8     +0.0      +0.4
    APB inputs, ``presetn``          46     +0.1      +0.7     +0.0      +0.3
-   ``rst_n``, ``scan_in``           9      +0.1      +1.0     -0.0      +0.6
-   ``sync_ready``                   1      +0.2      -0.1     +0.1      -0.1
-   ``fetch_credit``                 20     +0.3      +0.1     +0.2      +0.0
-   ``ctrl_west``, ``ctrl_east``     7680   +0.4      +0.1     +0.1      +0.1
-   APB outputs                      34     +0.3      +0.1     -0.0      +0.0
-   ``scan_out``                     8      +0.5      -0.1     +0.2      -0.1
+   ``rst_n``, ``scan_in``           9      -0.0      +1.3     -0.0      +0.8
+   ``sync_ready``                   1      +0.5      -0.0     +0.2      -0.1
+   ``fetch_credit``                 20     +0.7      +0.1     +0.4      -0.0
+   ``ctrl_west``, ``ctrl_east``     7680   +0.7      +0.1     +0.1      +0.1
+   APB outputs                      34     +0.3      +0.2     +0.1      +0.0
+   ``scan_out``                     8      +0.6      -0.1     +0.2      +0.0
    ===============================  =====  ========  =======  ========  =======
 
 Every port agrees within 2.4 ps optimistic (hold at ``fetch_word[630]``, SS)
-and 7.7 ps pessimistic (hold at ``psel``, SS), and every output within
-0.6 ps either way. The Liberty files handed off with release 1.2 were
-written before the views step scaled the delay arcs, and carry nominal ones.
-On them the check fails at every output, which is optimistic by 5% of its
-delay from the clock pin in setup and hold alike, by up to 36.4 ps at SS
-(``ctrl_west[1172]``) and 19.7 ps at FF (``ctrl_west[3092]``). A chip that
-reads those files must derate the instance's delay arcs by 0.95 early and
-1.05 late and leave its check arcs as they are. The check does that with
-``COLUMN_MODEL_DERATE=1``, and every port then agrees within the same
-2.4 ps.
+and 15.0 ps pessimistic (hold at an APB input, SS), and every output within
+0.7 ps either way.
+
+The Liberty files handed off with release 1.2 carry nominal delay arcs. On
+them the check fails at every output, optimistic by 5% of its delay from
+the clock pin, up to 36.4 ps at SS (``ctrl_west[1172]``) and 19.7 ps at FF.
+A chip that reads those files must derate the instance's delay arcs by 0.95
+early and 1.05 late and leave its check arcs as they are, which the check
+does with ``COLUMN_MODEL_DERATE=1``.
 
 3.4 Skew between clock pins
 ---------------------------
@@ -470,11 +468,11 @@ mode.
 The sign-off timed the four test clocks with edges exactly 1.25 ns apart at
 the pins and a clock uncertainty of 30 ps for setup and 10 ps for hold,
 which is the only allowance made for skew between them. Skew beyond it was
-not analysed. The worst slack in shift and capture is +404.2 ps for setup at
-SS and +6.1 ps for hold at FF (sign-off run 04). Inside the column the
-inter-tile skew is 8.5 ps at SS and 8.2 ps at FF, against 20 ps, and the
-skew between the port registers is 4.3 ps at SS, against 50 ps (sign-off
-run 04).
+not analysed. The worst slack in shift and capture is +309.5 ps for setup at
+SS and +8.8 ps for hold at FF (sign-off run 05). Inside the column the
+inter-tile skew is 16.3 ps at SS and 9.2 ps at FF, against 20 ps, and the
+skew between the port registers is 12.8 ps at SS, against 50 ps (sign-off
+run 05).
 
 4. Resets
 =========
@@ -603,7 +601,7 @@ base and every tile. The segments of a chain are listed below in shift order
    chain                      3,200 to 3,217
    =========================  ====================================  =====================
 
-The chains hold 3,200 to 3,217 flops, 0.53% apart (sign-off run 04). A
+The chains hold 3,200 to 3,217 flops, 0.53% apart (sign-off run 05). A
 lockup latch adds no shift cycle, so a pattern takes 3,217 shift cycles,
 16.1 us at 200 MHz, and its capture. The chain definitions give each segment
 on one line, with its input and output, flop count, inversion count, lockup
@@ -665,10 +663,10 @@ listed below.
 6.3 Load
 --------
 
-The column drew 81.69 mW at TT in the sustained workload run and 24.76 mW in
+The column drew 81.13 mW at TT in the sustained workload run and 24.64 mW in
 the chain shift run, the tiles included at 7.898 mW and 2.446 mW each
-(sign-off run 04). At the 0.7 V of the typical corner the functional figure
-is about 117 mA, or about 13 mA for each VDD pad if the pads share it evenly.
+(sign-off run 05). At the 0.7 V of the typical corner the functional figure
+is about 116 mA, or about 13 mA for each VDD pad if the pads share it evenly.
 
 6.4 IR drop shares
 ------------------
@@ -691,7 +689,7 @@ are listed below.
    ======  =============  ==================  ===============  ================
 
 The figures of both levels are the worst drops of each rail in the four
-configurations of sign-off run 04.
+configurations of sign-off runs 04 (tile) and 05 (column).
 
 6.5 The chip's own drop
 -----------------------
@@ -709,14 +707,14 @@ power.
    Mode and rail  Both levels  Left for the chip
    =============  ===========  =================
    func, VDD      2.10%        0.90% (6.3 mV)
-   func, VSS      2.01%        0.99% (6.9 mV)
-   shift, VDD     0.65%        2.35% (16.5 mV)
+   func, VSS      2.00%        1.00% (7.0 mV)
+   shift, VDD     0.63%        2.37% (16.6 mV)
    shift, VSS     0.61%        2.39% (16.7 mV)
    =============  ===========  =================
 
 The millivolts are of the 0.7 V of the typical corner. Adding the worst drop
 of each level is pessimistic, because the column's worst drop lies in the
-base's south corners, away from the tiles (sign-off run 04). A chip drop
+base's south corners, away from the tiles (sign-off run 05). A chip drop
 above these figures breaks the 3% limit in that mode.
 
 The IR maps of both levels in both modes are drawn from the four sign-off
@@ -757,7 +755,7 @@ Inside each area the tile has no cell and no routing on M1 to M6, supply
 included. Its rows, taps and rails stop at the area's west edge, and its M5
 and M6 straps end at the area's edges. The column places no cell and no
 signal wire over the area on any layer. The keep-out check found all eight
-areas clean at both levels (sign-off run 04).
+areas clean at both levels (sign-off run 05).
 
 7.3 M7 window and supply
 ------------------------
@@ -797,12 +795,12 @@ change to the column's layout.
 Each level is signed off in two configurations with the same limits. Each
 times func, shift and capture at SS and FF with extracted parasitics and 5%
 OCV, and the two differ only in the power run behind power and IR drop. They
-are listed below with their results in sign-off run 04.
+are listed below with their results in sign-off run 05.
 
 .. table::
 
    ================  =============================  =======================  ======================================
-   Configuration     Make target                    Power and IR drop from   Result in sign-off run 04
+   Configuration     Make target                    Power and IR drop from   Result in sign-off run 05
    ================  =============================  =======================  ======================================
    ``tile-func``     ``make tile-signoff``          sustained workload run   SIGNOFF PASS
    ``tile-shift``    ``make tile-signoff-shift``    chain shift run          SIGNOFF PASS
@@ -812,12 +810,11 @@ are listed below with their results in sign-off run 04.
                                                     tiles at 2.446 mW
    ================  =============================  =======================  ======================================
 
-Sign-off run 04 rebuilt both levels from RTL on a fresh clone of commit
-055deab with an empty build folder (``make signoff``), ran the four
-configurations and wrote the hand-off views from that build, after a
-correction of the recorded figures alone (``runs/release_1_2.rst``). The
-release bars of all four then passed on the same build, which makes it
-release 1.2.
+Sign-off run 05 rebuilt both levels from RTL on a fresh clone of commit
+e81b8ac with an empty build folder (``make signoff COLUMN_THREADS=8``), ran
+the four configurations and wrote the hand-off views from that build
+(``runs/release_1_3.rst``). The release bars then ran on the same build,
+which makes it release 1.3.
 The tile's power in the column's runs is read from the tile's own runs of
 the same build.
 
@@ -866,27 +863,28 @@ The following was not checked, or was checked in part only.
   tree and clock pin arcs, pin capacitances and limits, and the typical view
   were not compared. The model holds no arc of shift or capture. The check
   finds an optimistic model only, so a model derated twice would pass it.
-- The scaling of the column's delay arcs was checked on copies of the
-  release 1.2 Liberty files alone. No views have been written by the views
-  step since it took the scaling, and the Liberty files handed off with
-  release 1.2 carry nominal delay arcs (section 3.3).
+- The Liberty files handed off with release 1.2 carry nominal delay arcs
+  (section 3.3). Those of release 1.3 are scaled by the views step.
 - The column's sign-off times the tiles through the tile's Liberty. Flat
   timing through the tiles covers func, capture and shift at SS and FF,
   every scan crossing and its lockup latch included, and compares the
-  model's slack with the flat slack at every tile pin (sign-off run 04).
-  Flat hold between registers at FF, +5.8 ps, is 0.3 ps below the column's
-  sign-off figure. In shift the column's constraints cut hold at the
+  model's slack with the flat slack at every tile pin, with the port
+  budgets of both counted from the same base register (sign-off run 05).
+  Flat hold between registers at FF, +5.8 ps, is 3.0 ps below the column's
+  sign-off figure. The model's slack at a tile pin is the vertex slack,
+  which in the flat view can exceed the worst path through the pin where
+  clock reconvergence pessimism is removed. In shift the column's constraints cut hold at the
   tiles' functional inputs, which flat timing times instead.
 - No skew between the four test clock pins was analysed beyond the clock
   uncertainty (section 3.4).
 - IR drop is static. Power comes from one workload run in each mode, and in
   the column's analysis each tile counts as a fixed figure, not by its cells
-  (sign-off run 04). No dynamic drop or electromigration was analysed at
+  (sign-off run 05). No dynamic drop or electromigration was analysed at
   either level.
 - The kit has no antenna rules, so no antenna check ran at either level, and
   the LEF views carry no antenna data.
 - The kit has no sign-off decks. DRC ran the flow's KLayout deck, which
-  found no marker at either level (sign-off run 04), and which checks a
+  found no marker at either level (sign-off runs 04 and 05), and which checks a
   die of the column's size on a sample of one in five of its 10 um
   windows. The tile is checked whole, and the router's check of the whole
   column found no violation. LVS holds each cell to its library's layout
@@ -896,15 +894,16 @@ The following was not checked, or was checked in part only.
   cells alone.
 - No test patterns were generated and no fault coverage is known. The chains
   were proved by a zero-delay simulation of a flush and a random pattern
-  through every chain (9,667 cycles, no mismatch, sign-off run 04). Capture
+  through every chain (9,667 cycles, no mismatch, sign-off run 05). Capture
   was timed but not simulated.
 - The four-state check that no output is unknown after the minimum resets
   ran on the RTL.
 - Hold cells are counted whole, every delay cell and every buffer of hold
-  repair. They take 4.73% of the tile's cell area and 5.32% of the
-  column's (sign-off run 04). About half of the tile's 938 delay cells
-  under other names, port buffers that hold repair sized up, would keep
-  10 ps of hold as a BUFx2 on routed parasitics.
+  repair. They take 4.73% of the tile's cell area (sign-off run 04) and
+  5.44% of the column's (sign-off run 05). About half of the tile's 938
+  delay cells under other names, port buffers that hold repair sized up,
+  would keep 10 ps of hold as a BUFx2 on routed parasitics. Sized back,
+  they would take more area, not less.
 - The droop monitor has no signal access (section 7.4).
 
 10. Hand-off Views

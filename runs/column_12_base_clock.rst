@@ -91,4 +91,4 @@ setup at SS from +75.1 to +48.2 ps in the flow, and sign-off read +39.5 ps
 (run 7). Its worst path, from ``fetch_valid[15]`` to the credit counter of
 channel 15, carried two HB1xp67 at the counter's input, one from each hold
 repair. The last repair now keeps 70 ps, and sizing then works on paths
-below 60 ps (run 8: +73.6 ps in the flow).
+below 60 ps (run 8: +73.6 ps in the flow, +61.5 ps at sign-off).

@@ -244,6 +244,24 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,452.0 (column), 1,505.7 (tile)
      - 922e25e
+   * - `column 12 <column_12_base_clock.rst>`_, column
+     - routed, eight trials of the base's clock; base on pair mux 0 kept
+     - +61.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,412.2
+     - 78f125f
+   * - `sign-off 05 and release 1.3 <release_1_3.rst>`_, both levels
+     - SIGNOFF PASS, all four; release bars passed; tile 0 offset -6.7 ps SS, +5.8 ps FF; no hold buffer into tile 0; hold cells 5.44% (column)
+     - +61.5 (column), +57.9 (tile)
+     - 0
+     - +8.8 (column), +7.8 (tile)
+     - 0
+     - 0
+     - 4,412.2 (column), 1,505.7 (tile)
+     - e81b8ac
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
