@@ -340,4 +340,4 @@ Release 1.3 is commit e81b8ac and supersedes release 1.2.
 
 ``.ci/run`` passed on a fresh clone of commit 78f125f, with an empty HOME,
 in 5 min 29 s, with every bad case failing as expected, the new
-``flat_offset`` among them. The commits after that change documents, the run record and the tools list alone.
+``flat_offset`` among them, and again on a fresh clone of commit 1b32d43 in 4 min 29 s. The commits after the release commit change documents, the run record and the tools list alone.
