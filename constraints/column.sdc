@@ -11,6 +11,15 @@ if {![info exists ::env(ICU_MODE)] || $::env(ICU_MODE) ni {func shift capture fl
 set mode $::env(ICU_MODE)
 set functional [expr {$mode in {func flow}}]
 
+# ICU_GRADE picks the core clock of func: 1g0 is the specification's 1.0 GHz
+# and the default, 1g2 the 1.2 GHz speed grade (833 ps), whose core ports
+# keep the same share of the cycle. The flow builds at the grade.
+set grade [expr {[info exists ::env(ICU_GRADE)] ? $::env(ICU_GRADE) : "1g0"}]
+if {$grade ni {1g0 1g2}} {
+    error "column.sdc: ICU_GRADE must be 1g0 or 1g2"
+}
+set core_period [dict get {1g0 1000 1g2 833} $grade]
+
 source /opt/signoff/sdc.tcl
 
 # ============================================================================
@@ -18,7 +27,7 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 
 if {$functional} {
-    create_clock -name clk  -period 1000  [get_ports clk]
+    create_clock -name clk  -period $core_period [get_ports clk]
     create_clock -name pclk -period 10000 [get_ports pclk]
 } else {
     #                                            rise   fall
@@ -138,8 +147,8 @@ if {$functional} {
     # synchronizer or holds its data until a synchronized request, which
     # takes two cycles of the receiving clock, so one core cycle bounds the
     # settling of each crossing path with a cycle to spare.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
@@ -147,7 +156,7 @@ if {$functional} {
 # Both resets are asserted asynchronously and reach only their two-flop
 # synchronizers. One core cycle keeps the pin-to-synchronizer wires short, so
 # every first stage sees the same edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ============================================================================
@@ -183,31 +192,124 @@ set_load 4 [concat $credit_outputs $controls $apb_outputs $scan_outputs]
 # Budgets
 # ============================================================================
 
+# Sign-off times one corner at a time, and its budgets count from the register
+# nearest the mean clock arrival at that corner. The flow's repairs load the
+# slow and fast corners together, where at_mean_arrival takes one register
+# for both, and on release 1.3's column that register sat 12 ps earlier than
+# sign-off's at SS, so the flow read the fetch inputs 12 ps kinder. With two
+# corners loaded, an input budget here counts from a register at or after
+# sign-off's at the slow corner and at or before it at the fast one, and an
+# output budget from the mirror image. Setup at SS and hold at FF then read
+# no kinder in the flow than at sign-off.
+proc budget_reference {clock direction} {
+    if {$direction ni {input output}} { error "budget_reference: direction must be input or output" }
+
+    # Register clock pins and their latency at each corner. sta and
+    # OpenROAD measure the tree with the helper's inner procs, the router
+    # with its public ones, and synthesis has no tree to measure.
+    set times {}
+    if {[info commands ::clock_arrival::measure] ne ""} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {[dict size $means] < 2} { return [at_mean_arrival $clock] }
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $rising $name]} { dict set times $pin [dict get $rising $name] }
+        }
+    } elseif {[info commands ::clock_arrival::sinks] ne ""} {
+        set name [get_name [lindex [get_clocks $clock] 0]]
+        set found [::clock_arrival::sinks $clock]
+
+        # A session with several modes measures the clock in each mode that
+        # has it. Only the scenes of the mode named like this one count.
+        if {[dict size $found] > 2 && [info exists ::env(ICU_MODE)]} {
+            set names [lmap scene [get_scenes -modes $::env(ICU_MODE)] { get_name $scene }]
+            set found [dict filter $found script {corner pins} { expr {$corner in $names} }]
+        }
+        if {[dict size $found] < 2} { return [at_mean_arrival $clock] }
+        set means {}
+        dict for {corner pins} $found {
+            dict set means $corner [::clock_arrival::mean $pins]
+            dict for {pin time} $pins { dict set times $pin $corner $time }
+        }
+    } else {
+        return [at_mean_arrival $clock]
+    }
+    if {[dict size $means] > 2} { error "budget_reference: [dict size $means] corners loaded, expected one or two" }
+
+    # The slow corner is the one with the later mean
+    lassign [dict keys $means] first second
+    if {[dict get $means $first] >= [dict get $means $second]} {
+        set slow $first; set fast $second
+    } else {
+        set slow $second; set fast $first
+    }
+    dict for {pin corner_times} $times {
+        if {![dict exists $corner_times $slow] || ![dict exists $corner_times $fast]} { dict unset times $pin }
+    }
+    if {![dict size $times]} { error "budget_reference: $name reaches no register upright at both corners" }
+
+    # Sign-off's reference at each corner, ties broken by name as it does
+    foreach corner [list $slow $fast] {
+        set ranked {}
+        dict for {pin corner_times} $times {
+            set time [dict get $corner_times $corner]
+            lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [get_full_name $pin] $time]
+        }
+        set signoff($corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    }
+
+    # Inputs count from no earlier at the slow corner and no later at the
+    # fast one, outputs the other way round.
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    set ranked {}
+    dict for {pin corner_times} $times {
+        set late  [expr { $sign * ([dict get $corner_times $slow] - $signoff($slow))}]
+        set early [expr {-$sign * ([dict get $corner_times $fast] - $signoff($fast))}]
+        if {$late < 0 || $early < 0} continue
+        lappend ranked [list [expr {max($late, $early)}] [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "budget_reference: no register of $name is as pessimistic as sign-off's reference at both corners for ${direction}s"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] excess label pin
+    set ::budget_reference_excess($name,$direction) $excess
+    return [list -clock $name -reference_pin $pin]
+}
+
+
 # Delays in ps from the mean register clock. In func the fetch, sync, credit,
-# control and APB budgets are the specification's. The scan ports idle in
-# func and get half the core cycle. In both test modes the tester drives and
-# strobes every port within the 5 ns test cycle, and each way takes 40% of
-# it, which leaves 3 ns inside for paths that meet 1 ns in func.
+# control and APB budgets are the specification's, and at the speed grade
+# the core ports keep their share of the cycle: 45%, 55%, 45% and 40%. The
+# scan ports idle in func and get half the core cycle, and the test inputs,
+# held in every sign-off mode, a quarter. In both test modes the tester
+# drives and strobes every port within the 5 ns test cycle, and each way
+# takes 40% of it, which leaves 3 ns inside for paths that meet the core
+# cycle in func.
 #
-#                    clock          max     min
-set budgets [dict create \
-    fetch_in   [dict create func {clk   450 0}  test {tclk0 2000 0}] \
-    sync_in    [dict create func {clk   550 0}  test {tclk0 2000 0}] \
-    credit_out [dict create func {clk   450 0}  test {tclk0 2000 0}] \
-    control    [dict create func {clk   400 0}  test {tclk0 2000 0}] \
-    apb_in     [dict create func {pclk 5000 0}  test {tclk0 2000 0}] \
-    apb_out    [dict create func {pclk 5000 0}  test {tclk0 2000 0}] \
-    scan_in    [dict create func {clk   500 0}  test {tclk0 2000 0}] \
-    scan_out   [dict create func {clk   500 0}  test {tclk0 2000 0}] \
-    test_in    [dict create func {clk   250 0}  test {tclk0 1250 0}] \
-    core_reset [dict create func {clk     0 0}  test {tclk0    0 0}] \
-    apb_reset  [dict create func {pclk    0 0}  test {tclk0    0 0}] \
-]
+set budgets [dict create]
+foreach {group clock percent test} {
+    fetch_in   clk  45 2000
+    sync_in    clk  55 2000
+    credit_out clk  45 2000
+    control    clk  40 2000
+    scan_in    clk  50 2000
+    scan_out   clk  50 2000
+    test_in    clk  25 1250
+} {
+    dict set budgets $group [dict create func [list $clock [expr {round($core_period * $percent * 10) / 1000.0}] 0] \
+                                         test [list tclk0 $test 0]]
+}
+dict set budgets apb_in     [dict create func {pclk 5000 0} test {tclk0 2000 0}]
+dict set budgets apb_out    [dict create func {pclk 5000 0} test {tclk0 2000 0}]
+dict set budgets core_reset [dict create func {clk     0 0} test {tclk0    0 0}]
+dict set budgets apb_reset  [dict create func {pclk    0 0} test {tclk0    0 0}]
 set budget_mode [expr {$functional ? "func" : "test"}]
 
-set launch [dict create]
+set launch_in  [dict create]
+set launch_out [dict create]
 foreach clock [expr {$functional ? {clk pclk} : $mode eq "shift" ? {tclk0 tclk1 tclk2 tclk3} : {tclk0}}] {
-    dict set launch $clock [at_mean_arrival $clock]
+    dict set launch_in  $clock [budget_reference $clock input]
+    dict set launch_out $clock [budget_reference $clock output]
 }
 
 # The resets' delays only give their synchronizer paths a clock; the bound
@@ -216,14 +318,14 @@ foreach {group ports} [list fetch_in $fetch_inputs sync_in $sync_input apb_in $a
                             scan_in $scan_inputs test_in $test_inputs \
                             core_reset $core_reset apb_reset $apb_reset] {
     lassign [dict get $budgets $group $budget_mode] clock late early
-    set_input_delay {*}[dict get $launch $clock] -max $late  $ports
-    set_input_delay {*}[dict get $launch $clock] -min $early $ports
+    set_input_delay {*}[dict get $launch_in $clock] -max $late  $ports
+    set_input_delay {*}[dict get $launch_in $clock] -min $early $ports
 }
 
 foreach {group ports} [list credit_out $credit_outputs apb_out $apb_outputs scan_out $scan_outputs] {
     lassign [dict get $budgets $group $budget_mode] clock late early
-    set_output_delay {*}[dict get $launch $clock] -max $late  $ports
-    set_output_delay {*}[dict get $launch $clock] -min $early $ports
+    set_output_delay {*}[dict get $launch_out $clock] -max $late  $ports
+    set_output_delay {*}[dict get $launch_out $clock] -min $early $ports
 }
 
 # In shift each tile pair's controls leave on that pair's test clock, so
@@ -238,11 +340,11 @@ if {$mode eq "shift"} {
             lappend bits "ctrl_west\[$bit\]" "ctrl_east\[$bit\]"
         }
         lassign [dict get $budgets control test] unused late early
-        set_output_delay {*}[dict get $launch $clock] -max $late  [get_ports $bits]
-        set_output_delay {*}[dict get $launch $clock] -min $early [get_ports $bits]
+        set_output_delay {*}[dict get $launch_out $clock] -max $late  [get_ports $bits]
+        set_output_delay {*}[dict get $launch_out $clock] -min $early [get_ports $bits]
     }
 } else {
     lassign [dict get $budgets control $budget_mode] clock late early
-    set_output_delay {*}[dict get $launch $clock] -max $late  $controls
-    set_output_delay {*}[dict get $launch $clock] -min $early $controls
+    set_output_delay {*}[dict get $launch_out $clock] -max $late  $controls
+    set_output_delay {*}[dict get $launch_out $clock] -min $early $controls
 }
