@@ -3,11 +3,12 @@
 # ============================================================================
 
 # The port budgets count from the registers' mean clock arrival, which
-# exists only now, so the constraints are read again.
+# exists only now, so the constraints are read again. The reference register
+# is chosen on the wires that the repair sees, so they are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Spine report

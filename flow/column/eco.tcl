@@ -8,27 +8,32 @@ set ::clock_tree_built 1
 set slow_libs $::env(SLOW_LIB_FILES)
 set fast_libs $::env(FAST_LIB_FILES)
 
-# Each mode has its scenes before its constraints are read, because the
-# port budgets are measured on them.
-foreach mode {func shift capture} {
-    set ::env(ICU_MODE) $mode
-    set_mode $mode
-    if {$mode ne "func"} {
-        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-    }
-    read_sdc -mode $mode $::env(FLOW_SDC)
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-set_dont_use $::env(DONT_USE_CELLS)
-
 define_process_corner -ext_model_index 0 X
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_3_eco.spef
     read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 }
+
+# Each mode has its scenes and their extracted wires before its constraints
+# are read, because the port budgets' reference register is chosen on them,
+# as at sign-off. Chosen on the wires of the routing stage, it sat 13 ps
+# early at SS on release 1.3, and the repair read the fetch inputs that much
+# kinder than sign-off.
+extract
+foreach mode {func shift capture} {
+    set ::env(ICU_MODE) $mode
+    set_mode $mode
+    if {$mode ne "func"} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+        read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+    }
+    read_sdc -mode $mode $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report {file_name} {
     set report [open $file_name w]
@@ -40,7 +45,6 @@ proc eco_report {file_name} {
     close $report
 }
 
-extract
 eco_report $::env(REPORTS_DIR)/eco_before.rpt
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START) $::env(ECO_START_SDC)
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -36,7 +33,13 @@ proc report_slack {label} {
     puts $line
 }
 
+# The budgets' reference register is chosen on the extracted wires, as at
+# sign-off. Chosen on the wires of the routing stage, it sat 13 ps early on
+# release 1.3's column, and the repair read the fetch inputs that much kinder.
 extract_corners
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_slack "routed"
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 
 if {[info exists ::env(VIEW_MODE)]} {
     read_spef $::env(VIEW_SPEF)
-    set ::env(ICU_MODE) $::env(VIEW_MODE)
+    set ::env(ICU_MODE) [lindex [split $::env(VIEW_MODE) _] 0]
     source $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/icu_tile_$::env(VIEW_MODE).sdc
