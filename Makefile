@@ -5,6 +5,14 @@
 BUILD    := build
 TILE_RTL := rtl/icu_pkg.sv rtl/icu_slice.sv rtl/icu_tile.sv
 
+# Both levels are built at the 1.2 GHz speed grade (833 ps), and the same
+# layouts are signed off at 1.0 GHz and at the grade. Sign-off's modes name
+# their grade themselves. The file holds the grade, rewritten only when it
+# changes, so that stages which read it follow its content.
+FLOW_GRADE      := 1g2
+FLOW_GRADE_FILE := $(BUILD)/flow_grade
+$(shell mkdir -p $(BUILD); [ "$$(cat $(FLOW_GRADE_FILE) 2>/dev/null)" = "$(FLOW_GRADE)" ] || echo $(FLOW_GRADE) > $(FLOW_GRADE_FILE))
+
 include tools/tile.mk
 -include tools/column.mk
 -include tools/sim.mk
@@ -74,6 +82,18 @@ $(TILE_SHIFT_POWER): $(BUILD)/signoff/tile-shift/report.json
 
 column-signoff-shift: $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
 
+# The column's grade counts each tile with the power of the tile's own run
+# of the grade.
+TILE_1G2_POWER := $(BUILD)/power/tile_1g2_power.toml
+
+$(TILE_1G2_POWER): $(BUILD)/signoff/tile_1g2/report.json
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("# Written by make from", sys.argv[1]); print("[power.macro_mw]"); \
+	    print("icu_tile =", float(figures["power_mw"]))' $< > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # ============================================================================
 # Tile sign-off
 # ============================================================================
@@ -85,6 +105,14 @@ tile-signoff: tile-views
 
 tile-signoff-shift: tile-views $(SHIFT_WINDOW)
 	signoff run signoff/tile.toml -D variant=shift
+
+# The 1.2 GHz grade, on the same layouts
+.PHONY: tile-signoff-1g2 column-signoff-1g2
+tile-signoff-1g2: tile-views
+	signoff run signoff/tile_1g2.toml
+
+column-signoff-1g2: column-gds $(TILE_1G2_POWER)
+	signoff run signoff/column_1g2.toml
 
 .PHONY: shift-window-test
 shift-window-test:
@@ -143,6 +171,7 @@ check-floorplan-test: check-floorplan
 .PHONY: tile-early
 tile-early: $(TILE_PLACED_DEF)
 	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF)
+	signoff run signoff/tile_1g2.toml --early $(TILE_PLACED_DEF)
 
 .PHONY: ci-flow
 ci-flow:
@@ -190,13 +219,16 @@ column-early: $(COLUMN_NETLIST) column-tile-views
 # ============================================================================
 
 # Tile first: the column's level check needs the tile's passing run. The
-# two variants of a level run side by side, each in its own folder.
+# tile's three configurations run side by side, and the column's two at
+# 1.0 GHz, each in its own folder; the column's grade runs alone after them,
+# since three column runs at once would not fit in memory.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) -j 2 tile-signoff tile-signoff-shift
-	$(MAKE) column-gds $(SHIFT_WINDOW) $(TILE_SHIFT_POWER)
+	$(MAKE) -j 3 tile-signoff tile-signoff-shift tile-signoff-1g2
+	$(MAKE) column-gds $(SHIFT_WINDOW) $(TILE_SHIFT_POWER) $(TILE_1G2_POWER)
 	$(MAKE) -j 2 column-signoff column-signoff-shift
+	$(MAKE) column-signoff-1g2
 	$(MAKE) handoff
 	$(MAKE) check-floorplan-final
 	$(MAKE) checks
@@ -204,11 +236,18 @@ signoff:
 # The release bars on every configuration, then the hand-off views
 .PHONY: release
 release:
-	$(MAKE) -j 2 tile-release tile-release-shift
+	$(MAKE) -j 3 tile-release tile-release-shift tile-release-1g2
 	$(MAKE) -j 2 column-release column-release-shift
+	$(MAKE) column-release-1g2
 	$(MAKE) handoff
 
-.PHONY: tile-release tile-release-shift column-release column-release-shift
+.PHONY: tile-release tile-release-shift column-release column-release-shift tile-release-1g2 column-release-1g2
+tile-release-1g2: tile-views
+	signoff run signoff/tile_1g2.toml --release
+
+column-release-1g2: column-gds $(TILE_1G2_POWER)
+	signoff run signoff/column_1g2.toml --release
+
 tile-release: tile-views
 	signoff run signoff/tile.toml --release
 
