@@ -3,7 +3,7 @@
 # ============================================================================
 
 COLUMN_BUILD   := $(BUILD)/flow_column
-COLUMN_THREADS ?= 6
+COLUMN_THREADS ?= 8
 COLUMN_SDC     ?= constraints/column.sdc
 COLUMN_RTL     := rtl/icu_pkg.sv rtl/icu_sync_cell.sv rtl/icu_reset_sync.sv \
                   rtl/icu_clock_gate.sv rtl/icu_clock_mux.sv rtl/icu_cdc_handshake.sv \
@@ -93,7 +93,7 @@ $(INTERIM_VIEWS)/source.sum: column-force
 	@sum=$$(sha256sum < $(INTERIM_DB) | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
 
 $(INTERIM_VIEWS)/icu_tile_%.lib: $(INTERIM_VIEWS)/source.sum $(INTERIM_SDC) tools/column_abstract.tcl
-	ICU_MODE=flow VIEW_CORNER=$* VIEW_DIR=$(INTERIM_VIEWS) VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	ICU_MODE=flow ICU_GRADE=$(FLOW_GRADE) VIEW_CORNER=$* VIEW_DIR=$(INTERIM_VIEWS) VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	VIEW_LEF=$(if $(filter slow,$*),1,0) VIEW_CLOCKS=$(INTERIM_CLOCKS) TILE_DB=$(INTERIM_DB) TILE_SDC=$(INTERIM_SDC) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_abstract.tcl \
@@ -114,11 +114,11 @@ column-tile-views: $(TILE_LEF) $(call tile_lib,slow) $(call tile_lib,typical) $(
 COLUMN_SYNTH_DIR := $(COLUMN_BUILD)/synth
 COLUMN_NETLIST   := $(COLUMN_SYNTH_DIR)/icu_column.v
 
-$(COLUMN_NETLIST): $(COLUMN_RTL) $(COLUMN_SDC) $(call tile_lib,slow) tools/synth.tcl tools/column.mk
+$(COLUMN_NETLIST): $(COLUMN_RTL) $(COLUMN_SDC) $(FLOW_GRADE_FILE) $(call tile_lib,slow) tools/synth.tcl tools/column.mk
 	mkdir -p $(COLUMN_SYNTH_DIR)
 	SYNTH_TOP=icu_column SYNTH_OUT=$(COLUMN_SYNTH_DIR) SYNTH_THREADS=$(COLUMN_THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(call tile_lib,slow)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_BLACKBOXES=icu_tile SYNTH_RTL="$(COLUMN_RTL)" SYNTH_SDC=$(COLUMN_SDC) ICU_MODE=flow \
+	SYNTH_BLACKBOXES=icu_tile SYNTH_RTL="$(COLUMN_RTL)" SYNTH_SDC=$(COLUMN_SDC) ICU_MODE=flow ICU_GRADE=$(FLOW_GRADE) \
 	$(COLUMN_PIN) gatesyn --run-record $(COLUMN_SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(COLUMN_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(COLUMN_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|SDC-0" $(COLUMN_SYNTH_DIR)/synth.log || true
@@ -145,7 +145,7 @@ COLUMN_PICTURE   := $(COLUMN_BUILD)/icu_column_placed.png
 # exists.
 column_die       = $$(echo 'source flow/column/outline.tcl; puts [column::plan {*}[column::tile_outline $(TILE_LEF)]]' | tclsh)
 
-COLUMN_ORFS      = ICU_MODE=flow $(COLUMN_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+COLUMN_ORFS      = ICU_MODE=flow ICU_GRADE=$(FLOW_GRADE) $(COLUMN_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(abspath flow/column/config.mk) \
                    WORK_HOME=$(COLUMN_WORK) \
                    FLOW_HOME=$(FLOW_HOME) \
@@ -164,7 +164,7 @@ COLUMN_ORFS      = ICU_MODE=flow $(COLUMN_PIN) $(MAKE) --no-print-directory -f $
                    -o $(COLUMN_RESULTS)/1_2_yosys.v -o $(COLUMN_RESULTS)/1_2_yosys.sdc
 
 COLUMN_VIEW_FILES       := $(TILE_LEF) $(call tile_lib,slow) $(call tile_lib,fast)
-COLUMN_SYNTH_INPUTS     := $(COLUMN_NETLIST) $(COLUMN_SDC) $(COLUMN_VIEW_FILES)
+COLUMN_SYNTH_INPUTS     := $(COLUMN_NETLIST) $(COLUMN_SDC) $(FLOW_GRADE_FILE) $(COLUMN_VIEW_FILES)
 COLUMN_FLOORPLAN_INPUTS := flow/column/config.mk flow/column/outline.tcl flow/column/floorplan.tcl \
                            flow/common/scan_swap.tcl flow/common/dont_use.tcl
 COLUMN_TAPCELL_INPUTS   := flow/column/tapcell.tcl
@@ -285,6 +285,7 @@ column-image: $(COLUMN_IMAGE)
 COLUMN_VIEWS     := $(COLUMN_BUILD)/views
 COLUMN_VIEW_SDC  := $(COLUMN_VIEWS)/icu_column_view.sdc
 COLUMN_MODES     := func shift capture
+COLUMN_SDC_MODES := $(COLUMN_MODES) func_1g2
 COLUMN_CORNERS   := slow typical fast
 
 # Liberty views come from an SDC without set_driving_cell, each in a session
@@ -329,7 +330,8 @@ $(COLUMN_VIEWS)/icu_column.lef: $(COLUMN_VIEWS)/icu_column_blocked.lef flow/colu
 $(COLUMN_VIEWS)/icu_column_%.spef: $(COLUMN_VIEWS)/icu_column_%.lib ;
 
 $(COLUMN_VIEWS)/icu_column_%.sdc: $(COLUMN_FINAL_DB) $(COLUMN_SDC) tools/column_views.tcl
-	$(call view_environment,slow) VIEW_MODE=$* ICU_MODE=$* VIEW_SDC=$(COLUMN_SDC) \
+	$(call view_environment,slow) VIEW_MODE=$* ICU_MODE=$(firstword $(subst _, ,$*)) \
+	ICU_GRADE=$(if $(filter %_1g2,$*),1g2,1g0) VIEW_SDC=$(COLUMN_SDC) \
 	$(COLUMN_PIN) $(PNR_EXE) -exit -no_init -threads $(COLUMN_THREADS) tools/column_views.tcl \
 	    > $(COLUMN_VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(COLUMN_VIEWS)/sdc_$*.log; exit 1; }
 
@@ -345,7 +347,7 @@ $(COLUMN_VIEWS)/icu_column.gds: $(COLUMN_GDS)
 
 COLUMN_HANDOFF := $(addprefix $(COLUMN_VIEWS)/,icu_column.gds icu_column.lef icu_column.v icu_column.def \
                     icu_column.chains $(foreach corner,$(COLUMN_CORNERS),icu_column_$(corner).lib icu_column_$(corner).spef) \
-                    $(foreach mode,$(COLUMN_MODES),icu_column_$(mode).sdc))
+                    $(foreach mode,$(COLUMN_SDC_MODES),icu_column_$(mode).sdc))
 
 $(COLUMN_VIEWS)/icu_column.def: $(COLUMN_DEF)
 	mkdir -p $(COLUMN_VIEWS)
@@ -362,7 +364,8 @@ $(COLUMN_VIEWS)/README: $(COLUMN_HANDOFF)
 	    printf "%-27s %s\n" icu_column_$$corner.lib "timing model, $$corner corner, written with that corner alone"; \
 	    printf "%-27s %s\n" icu_column_$$corner.spef "parasitics, $$corner corner"; \
 	  done; \
-	  for mode in $(COLUMN_MODES); do printf "%-27s %s\n" icu_column_$$mode.sdc "constraints of mode $$mode"; done; \
+	  for mode in $(COLUMN_MODES); do printf "%-27s %s\n" icu_column_$$mode.sdc "constraints of mode $$mode, 1.0 GHz"; done; \
+	  printf "%-27s %s\n" icu_column_func_1g2.sdc "constraints of mode func, 1.2 GHz grade"; \
 	  echo; echo "Tile views used: $(TILE_SOURCE)"; } > $@
 
 .PHONY: column-views

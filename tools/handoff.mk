@@ -30,7 +30,7 @@ $(COLUMN_CHAIN_DEFS): $(COLUMN_SDC) $(call tile_lib,slow)
 # ----------------------------------------------------------------------------
 
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift capture
+HANDOFF_MODES   := func shift capture func_1g2
 HANDOFF_RAILS   := VDD VSS
 
 # Liberty corners by name in the manifest
@@ -99,6 +99,7 @@ handoff_entries = $(1)/icu_$(1).gds,gds,-,$(2),$(4) \
                   $(1)/icu_$(1)_func.sdc,sdc,func,$(2) \
                   $(1)/icu_$(1)_shift.sdc,sdc,shift,$(3) \
                   $(1)/icu_$(1)_capture.sdc,sdc,capture,$(2) \
+                  $(1)/icu_$(1)_func_1g2.sdc,sdc,func_1g2,$(1)_1g2 \
                   $(foreach rail,$(HANDOFF_RAILS),$(1)/ir_$(1)_func_$(rail).png,ir_map_$(rail),func,$(2)) \
                   $(foreach rail,$(HANDOFF_RAILS),$(1)/ir_$(1)_shift_$(rail).png,ir_map_$(rail),shift,$(3)) \
                   $(1)/icu_$(1)_ir.txt,ir_drop,func+shift,$(2)+$(3)

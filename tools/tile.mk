@@ -55,13 +55,13 @@ TILE_SYNTH_DIR := $(BUILD)/flow_tile/synth
 TILE_NETLIST   := $(TILE_SYNTH_DIR)/icu_tile.v
 
 $(TILE_SYNTH_DIR)/inputs.sum: tile-always
-	@$(call write_stamp,$@,$(TILE_RTL) constraints/tile.sdc tools/synth.tcl,,$(SLOW_LIBS) $(SYNTH_DONT_USE))
+	@$(call write_stamp,$@,$(TILE_RTL) constraints/tile.sdc tools/synth.tcl,,$(SLOW_LIBS) $(SYNTH_DONT_USE) $(FLOW_GRADE))
 
 $(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.sum
 	mkdir -p $(TILE_SYNTH_DIR)
 	SYNTH_TOP=icu_tile SYNTH_OUT=$(TILE_SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/tile.sdc ICU_MODE=flow \
+	SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/tile.sdc ICU_MODE=flow ICU_GRADE=$(FLOW_GRADE) \
 	gatesyn --run-record $(TILE_SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(TILE_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(TILE_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|SDC-0" $(TILE_SYNTH_DIR)/synth.log || true
@@ -82,7 +82,7 @@ PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
 
 # The stages are called by their do- targets, which check no dates, so that
 # the stamps alone decide what runs.
-TILE_ORFS       = ICU_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS       = ICU_MODE=flow ICU_GRADE=$(FLOW_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
                   WORK_HOME=$(TILE_WORK) \
                   FLOW_HOME=$(FLOW_HOME) \
@@ -94,7 +94,7 @@ TILE_ORFS       = ICU_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 # $(1) result, $(2) input files, $(3) settings sections, $(4) recipe
 define tile_stage
 $(1).sum: tile-always $(2)
-	@$$(call write_stamp,$$@,$(2),$(3),$(PNR_DONT_USE) $(THREADS))
+	@$$(call write_stamp,$$@,$(2),$(3),$(PNR_DONT_USE) $(THREADS) $(FLOW_GRADE))
 $(1).odb: $(1).sum
 	$(4)
 endef
@@ -191,6 +191,7 @@ TILE_CORNER_fast    := FF
 
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_MODES   := func shift capture
+TILE_SDC_MODES    := $(TILE_VIEW_MODES) func_1g2
 
 TILE_VIEW_STAMP   := $(TILE_VIEWS_DIR)/inputs.sum
 
@@ -234,9 +235,10 @@ $(TILE_VIEWS_DIR)/icu_tile.lef: $(TILE_VIEWS_DIR)/icu_tile_slow.lib
 $(TILE_VIEWS_DIR)/icu_tile_%.spef $(TILE_VIEWS_DIR)/icu_tile_%.insertion: $(TILE_VIEWS_DIR)/icu_tile_%.lib ;
 
 # The constraints of each mode as the final database resolves them, with the
-# port budgets counted from the slow corner's mean clock arrival.
+# port budgets counted from the slow corner's mean clock arrival; func_1g2 is
+# func at the 1.2 GHz grade.
 $(TILE_VIEWS_DIR)/icu_tile_%.sdc: $(TILE_VIEWS_DIR)/icu_tile_slow.lib
-	VIEW_MODE=$* VIEW_DIR=$(TILE_VIEWS_DIR) VIEW_LIBS="$(call corner_libs,SS)" \
+	VIEW_MODE=$* ICU_GRADE=$(if $(filter %_1g2,$*),1g2,1g0) VIEW_DIR=$(TILE_VIEWS_DIR) VIEW_LIBS="$(call corner_libs,SS)" \
 	VIEW_SPEF=$(TILE_VIEWS_DIR)/icu_tile_slow.spef DB=$(TILE_FINAL_DB) FLOW_SDC=constraints/tile.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) flow/tile/views.tcl \
@@ -244,7 +246,7 @@ $(TILE_VIEWS_DIR)/icu_tile_%.sdc: $(TILE_VIEWS_DIR)/icu_tile_slow.lib
 
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/,icu_tile.gds icu_tile.lef icu_tile.v icu_tile.def icu_tile.chains \
                      $(foreach corner,$(TILE_VIEW_CORNERS),icu_tile_$(corner).lib icu_tile_$(corner).spef) \
-                     $(foreach mode,$(TILE_VIEW_MODES),icu_tile_$(mode).sdc))
+                     $(foreach mode,$(TILE_SDC_MODES),icu_tile_$(mode).sdc))
 
 $(TILE_VIEWS_DIR)/README: tile-always $(TILE_VIEW_FILES)
 	{ echo "Hand-off views of the superlane tile (icu_tile), from the final database."; \
@@ -259,8 +261,9 @@ $(TILE_VIEWS_DIR)/README: tile-always $(TILE_VIEW_FILES)
 	    printf "%-25s %s\n" icu_tile_$$corner.spef "parasitics, $$corner corner"; \
 	  done; \
 	  for mode in $(TILE_VIEW_MODES); do \
-	    printf "%-25s %s\n" icu_tile_$$mode.sdc "constraints of mode $$mode"; \
+	    printf "%-25s %s\n" icu_tile_$$mode.sdc "constraints of mode $$mode, 1.0 GHz"; \
 	  done; \
+	  printf "%-25s %s\n" icu_tile_func_1g2.sdc "constraints of mode func, 1.2 GHz grade"; \
 	  echo ""; \
 	  echo "Mean clock insertion delay of the registers from the clk pin, with routed parasitics and an"; \
 	  echo "ideal edge at the pin (ps):"; \
