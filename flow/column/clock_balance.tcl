@@ -49,20 +49,6 @@ proc clock_balance::delay_to {loads target prefix x y} {
 }
 
 # ----------------------------------------------------------------------------
-# Base stage
-# ----------------------------------------------------------------------------
-
-# The tree builder leaves the base's registers up to its skew limit before
-# tile 0's, and the built tree had them 15 ps early at both corners
-# (column run 12). One more BUFx16f after the base's leaf, beside it, takes
-# up most of that. It goes in after the tree, so that the tree is built as
-# before.
-set base_leaf [clock_cells::cell clock_base_leaf]
-set box [$base_leaf getBBox]
-clock_cells::insert [[$base_leaf findITerm Y] getNet] BUFx16f_ASAP7_75t_R clock_base_stage \
-    [expr {[$box xMin] - round(3 * $unit)}] [$box yMin]
-
-# ----------------------------------------------------------------------------
 # APB tree
 # ----------------------------------------------------------------------------
 

@@ -112,3 +112,8 @@ detailed_route -verbose 1
 extract
 eco_report $::env(REPORTS_DIR)/eco_after.rpt
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $touched] nets routed again"
+
+# The repair's own reading of the core inputs' worst paths at SS, which
+# sign-off's must match
+report_checks -scenes slow -through [get_ports {fetch_valid[*] sync_notify}] -path_delay max \
+    -group_path_count 40 -endpoint_path_count 1 -format end -digits 1 > $::env(REPORTS_DIR)/eco_inputs.rpt
