@@ -2,7 +2,7 @@
 # column_model.tcl : port slacks of the column's model or netlist
 # ============================================================================
 
-set required {MODEL_VIEW MODEL_CORNER MODEL_LIBS MODEL_DIR MODEL_TABLE}
+set required {MODEL_VIEW MODEL_CORNER MODEL_PERIOD MODEL_LIBS MODEL_DIR MODEL_TABLE}
 if {[info exists ::env(MODEL_VIEW)] && $::env(MODEL_VIEW) eq "model"} {
     lappend required MODEL_COLUMN_LIB
 } else {
@@ -17,6 +17,11 @@ foreach name $required {
 }
 set view   $::env(MODEL_VIEW)
 set corner $::env(MODEL_CORNER)
+if {![string is double -strict $::env(MODEL_PERIOD)] || $::env(MODEL_PERIOD) <= 0} {
+    puts "ERROR MODEL_PERIOD must be a core period in ps, not $::env(MODEL_PERIOD)"
+    puts "column_model: FAIL, the session could not run"
+    exit 1
+}
 if {$view ni {model netlist}} {
     puts "ERROR MODEL_VIEW must be model or netlist, not $view"
     puts "column_model: FAIL, the session could not run"
@@ -153,7 +158,7 @@ proc column_derates {} {
 # Ideal edges at the clock ports and zero budgets on the data ports, so that
 # both sessions count from the same edge.
 proc port_constraints {} {
-    create_clock -name clk  -period 1000  [get_ports clk]
+    create_clock -name clk  -period $::env(MODEL_PERIOD) [get_ports clk]
     create_clock -name pclk -period 10000 [get_ports pclk]
     set_propagated_clock [all_clocks]
 

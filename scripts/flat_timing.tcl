@@ -6,6 +6,9 @@ set skew_limit_ps    20.0
 set offset_limit_ps  20.0
 set offset_target_ps 10.0
 
+# Setup margin between registers at SS in func, by grade
+set setup_target_ps [dict create 1g0 100.0 1g2 20.0]
+
 # FLAT_VIEW model times the column with the tile's timing model in place of
 # its netlist, as the column's sign-off does, and only writes the tables.
 if {![info exists ::env(FLAT_VIEW)] || $::env(FLAT_VIEW) eq ""} { set ::env(FLAT_VIEW) flat }
@@ -30,6 +33,15 @@ foreach name $required {
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 set view   $::env(FLAT_VIEW)
+
+# func1g2 is func at the 1.2 GHz grade; every other mode runs at 1.0 GHz.
+if {$mode ni {func func1g2 shift capture}} {
+    puts "ERROR FLAT_MODE must be func, func1g2, shift or capture, not $mode"
+    puts "flat_timing: FAIL, the check could not run"
+    exit 1
+}
+set grade       [expr {$mode eq "func1g2" ? "1g2" : "1g0"}]
+set design_mode [expr {$mode eq "func1g2" ? "func" : $mode}]
 
 proc need {path} {
     if {![file readable $path]} { error "cannot read $path" }
@@ -88,7 +100,8 @@ proc read_design {view} {
 
     # The constraints give propagated clocks once the tree is built.
     set ::clock_tree_built 1
-    set ::env(ICU_MODE) $::env(FLAT_MODE)
+    set ::env(ICU_MODE)  $::design_mode
+    set ::env(ICU_GRADE) $::grade
     read_sdc [need $::env(FLAT_SDC)]
     set_propagated_clock [all_clocks]
 
@@ -572,7 +585,12 @@ foreach {kind slack} [list setup $setup hold $hold] {
     }
     set text "$corner $mode worst $kind slack between registers [ps $slack] ps"
     puts $report "${kind}_slack_ps $slack"
-    if {$slack < 0} {
+    set floor 0.0
+    if {$kind eq "setup" && $corner eq "slow" && $design_mode eq "func"} {
+        set floor [dict get $setup_target_ps $grade]
+        append text ", target +[ps $floor] ps"
+    }
+    if {$slack < $floor} {
         puts "MISS  $text"
         incr misses
     } else {
@@ -648,7 +666,7 @@ puts "INFO  $corner $mode base: [llength $launch_arrivals] registers launch into
 puts $report "arrival launching [format %.2f $launch]"
 
 set limit $offset_limit_ps
-if {$corner eq "fast" && $mode in {func capture}} { set limit $offset_target_ps }
+if {$corner eq "fast" && $design_mode in {func capture}} { set limit $offset_target_ps }
 foreach tile [lrange $tiles 0 [expr {$mode eq "shift" ? 1 : 0}]] {
     set arrival [mean [dict get $arrivals $tile]]
     set offset [expr {$arrival - $launch}]
