@@ -154,25 +154,27 @@ COLUMN_MODEL_THREADS ?= 2
 COLUMN_MODEL_JOBS    ?= 2
 COLUMN_MODEL_DERATE  ?= 0
 COLUMN_MODEL_VIEWS   := model netlist
-COLUMN_MODEL_RUNS    := $(foreach corner,$(ANALYSIS_CORNERS),$(foreach view,$(COLUMN_MODEL_VIEWS),$(corner)_$(view)))
+COLUMN_MODEL_PERIODS := 1000 833
+COLUMN_MODEL_RUNS    := $(foreach corner,$(ANALYSIS_CORNERS),$(foreach period,$(COLUMN_MODEL_PERIODS), \
+                          $(foreach view,$(COLUMN_MODEL_VIEWS),$(corner)_$(period)_$(view))))
 
-# $(1) view, $(2) corner, $(3) column Liberty, $(4) folder
-column_model_run = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_LIBS="$(strip $(call kit_libs,$(ANALYSIS_KIT_$(2))))" \
+# $(1) view, $(2) corner, $(3) column Liberty, $(4) folder, $(5) core period in ps
+column_model_run = MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_PERIOD=$(5) MODEL_LIBS="$(strip $(call kit_libs,$(ANALYSIS_KIT_$(2))))" \
                    MODEL_COLUMN_LIB=$(strip $(3)) MODEL_NETLIST=$(COLUMN_VIEWS_OUT)/icu_column.v \
                    MODEL_SPEF=$(COLUMN_VIEWS_OUT)/icu_column_$(2).spef MODEL_TILE_LIB=$(TILE_VIEWS_OUT)/icu_tile_$(2).lib \
-                   MODEL_DERATE=$(COLUMN_MODEL_DERATE) MODEL_DIR=$(strip $(4)) MODEL_TABLE=$(strip $(4))/$(2)_$(1).ports \
+                   MODEL_DERATE=$(COLUMN_MODEL_DERATE) MODEL_DIR=$(strip $(4)) MODEL_TABLE=$(strip $(4))/$(2)_$(5)_$(1).ports \
                    sta -no_init -exit -threads $(COLUMN_MODEL_THREADS) scripts/column_model.tcl
 
-# $(1) corner, $(2) folder
-column_model_compare = tclsh scripts/column_model_compare.tcl $(1) $(2)/$(1)_model.ports $(2)/$(1)_netlist.ports \
+# $(1) corner, $(2) folder, $(3) core period in ps
+column_model_compare = tclsh scripts/column_model_compare.tcl $(1) $(2)/$(1)_$(3)_model.ports $(2)/$(1)_$(3)_netlist.ports \
                        $(COLUMN_MODEL_LIMIT)
 
 # Each session leaves its log and status; the comparison judges.
 .PHONY: $(addprefix column-model-run-,$(COLUMN_MODEL_RUNS))
 $(addprefix column-model-run-,$(COLUMN_MODEL_RUNS)): column-model-run-%:
 	@mkdir -p $(COLUMN_MODEL_DIR)
-	@$(call column_model_run,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)), \
-	    $(COLUMN_VIEWS_OUT)/icu_column_$(word 1,$(subst _, ,$*)).lib,$(COLUMN_MODEL_DIR)) \
+	@$(call column_model_run,$(word 3,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)), \
+	    $(COLUMN_VIEWS_OUT)/icu_column_$(word 1,$(subst _, ,$*)).lib,$(COLUMN_MODEL_DIR),$(word 2,$(subst _, ,$*))) \
 	    > $(COLUMN_MODEL_DIR)/$*.log 2>&1; \
 	echo $$? > $(COLUMN_MODEL_DIR)/$*.status
 
@@ -187,9 +189,10 @@ column-model:
 	    [ "$$(cat $(COLUMN_MODEL_DIR)/$$run.status 2>/dev/null)" = 0 ] || { \
 	        echo "ERROR session $$run failed: $(COLUMN_MODEL_DIR)/$$run.log"; status=1; }; \
 	done; \
-	$(foreach corner,$(ANALYSIS_CORNERS), \
-	    $(call column_model_compare,$(corner),$(COLUMN_MODEL_DIR)) > $(COLUMN_MODEL_DIR)/$(corner).txt 2>&1 || status=1; \
-	    cat $(COLUMN_MODEL_DIR)/$(corner).txt;) \
+	$(foreach corner,$(ANALYSIS_CORNERS),$(foreach period,$(COLUMN_MODEL_PERIODS), \
+	    $(call column_model_compare,$(corner),$(COLUMN_MODEL_DIR),$(period)) > $(COLUMN_MODEL_DIR)/$(corner)_$(period).txt 2>&1 \
+	        || status=1; \
+	    echo "period $(period) ps:"; cat $(COLUMN_MODEL_DIR)/$(corner)_$(period).txt;)) \
 	exit $$status
 
 # The bad case takes 20 ps off the setup arcs of one fetch input in the
@@ -214,7 +217,7 @@ column-model-test:
 	    END { if (edited != 1) exit 1 }' \
 	    $(COLUMN_VIEWS_OUT)/icu_column_fast.lib > $(COLUMN_MODEL_CASE)/icu_column_fast.lib
 	$(call expect_failure,column_model_arc,$(CHECKS_BUILD)/cases/column_model_arc.log, \
-	    $(call column_model_run,model,fast,$(COLUMN_MODEL_CASE)/icu_column_fast.lib,$(COLUMN_MODEL_CASE)) \
+	    $(call column_model_run,model,fast,$(COLUMN_MODEL_CASE)/icu_column_fast.lib,$(COLUMN_MODEL_CASE),833) \
 	        > $(COLUMN_MODEL_CASE)/fast_model.log 2>&1 && \
-	    $(call column_model_run,netlist,fast,,$(COLUMN_MODEL_CASE)) > $(COLUMN_MODEL_CASE)/fast_netlist.log 2>&1 && \
-	    $(call column_model_compare,fast,$(COLUMN_MODEL_CASE)))
+	    $(call column_model_run,netlist,fast,,$(COLUMN_MODEL_CASE),833) > $(COLUMN_MODEL_CASE)/fast_netlist.log 2>&1 && \
+	    $(call column_model_compare,fast,$(COLUMN_MODEL_CASE),833))

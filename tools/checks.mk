@@ -272,7 +272,7 @@ FLAT_TILE_LIB_fast ?= $(TILE_VIEWS_OUT)/icu_tile_fast.lib
 FLAT_CHAINS        ?= $(COLUMN_CHAINS_FILE)
 
 FLAT_CORNERS := slow fast
-FLAT_MODES   := func capture shift
+FLAT_MODES   := func func1g2 capture shift
 FLAT_VIEWS   := flat model
 FLAT_LIBS_slow = $(call kit_libs,SS)
 FLAT_LIBS_fast = $(call kit_libs,FF)
