@@ -175,6 +175,7 @@ level. The terms below enter the derivation.
    Term                                         Max (ps)  Min (ps)
    ===========================================  ========  ========
    core period T                                1,000
+   core period T at the 1.2 GHz grade           833
    test period                                  5,000
    setup and hold uncertainty                   30        10
    channel between tiles, a repeater and 10 um  50        0
@@ -241,12 +242,12 @@ tree, which scale by 1.7. Balanced at SS, it put tile 0 31 ps after the
 base at FF. The base now takes its clock from pair mux 0's output, which
 equals the root mux's in every mode (Column Floorplan, section 8.2), so the
 two sides share all but a leaf, a stage and a tree of small cells each,
-some 125 ps at FF. The tree builder balances them at SS, and the base stage
-after its leaf takes up what the builder's skew limit leaves. In sign-off
-run 05 the offset was -6.7 ps at SS and +5.8 ps at FF, so it moved by
-12.5 ps between the corners, against 45 ps before. In capture the pair mux
+some 125 ps at FF. The tree builder balances them at SS. In sign-off run 06
+the offset was +1.3 ps at SS and +6.5 ps at FF, so it moved by 5.2 ps
+between the corners, against 45 ps in release 1.2. In capture the pair mux
 passes the spine, as in func, and in shift ``test_clk0``'s line, so each
-mode sees func's offset. ``make flat-timing`` judges it in all six runs.
+mode sees func's offset. ``make flat-timing`` judges it in every run of
+both clocks.
 
 For hold, each north and south output holds its bit 40 ps past the edge.
 The next tile, whose clock may lag by 20 ps, then sees no change before
@@ -328,3 +329,59 @@ outputs drive 3 fF (10 um of channel and the next port buffer), and the
 controls 2 fF (5 um of strip and the strip buffer). Column inputs are
 driven by a BUFx4 of the neighbouring unit and its clocks by a BUFx8, and
 column outputs drive 4 fF (20 um of wire and a port buffer).
+
+3.6 Tile ports at the 1.2 GHz grade
+-----------------------------------
+
+At the grade (Specification, section 11) T is 833 ps and the column's core
+ports keep their share of it: 374.85 ps for the fetch inputs and credits,
+458.15 ps for ``sync_notify``, 374.85 ps for ``sync_ready`` and 333.2 ps for
+the controls. The channel, skew and strip terms of section 3.1 do not change
+with the clock, so the tile's budgets follow from the same sums.
+
+A word output again takes half the cycle, rounded up, so O = 417 ps, and
+
+   I = T - O + channel + skew = 833 - 417 + 50 + 20 = 486 ps,
+
+which leaves 386 ps inside for the output path and 317 ps, setup included,
+for the input path, after the 30 ps of uncertainty. The controls take the
+column's 333.2 ps plus the strip and skew, rounded up:
+O_ctrl = 333.2 + 40 + 20 = 394 ps.
+
+An up chain's latch opens at the falling edge, 416.5 ps in, and the next
+group captures at the rising edge, so the two tiles' paths and the channel
+share T/2 = 416.5 ps, against 500 ps at 1.0 GHz. With ``scan_up_out`` at
+240 ps and
+
+   ``scan_up_in`` = T - 240 + 50 + 20 = 663 ps,
+
+the latch's output path has 833 - 240 - 416.5 - 30 = 146.5 ps and the input
+path 833 - 663 - 30 = 140 ps, after uncertainty. In sign-off run 05 at
+1.0 GHz the two paths took 112 and 109 ps (slack +57.9 ps against 170 ps,
+and +91.1 ps against 200 ps), so the split leaves them 34 and 31 ps at the
+grade. At 1.0 GHz the same layout keeps its margins of release 1.3, since
+those budgets do not change.
+
+Every minimum stays as at 1.0 GHz. The lockup latch holds its bit until the
+falling edge, 416.5 ps in, so the 250 ps asked of ``scan_up_out`` still
+leaves 166 ps for clock duty and spread, and the hold checks of both grades
+are the same. The test-mode budgets of section 3.4 do not change, since the
+test clocks do not. The grade's tile budgets in func are listed below.
+
+.. table::
+
+   ===========================================================  ========  ========
+   Ports                                                        Max (ps)  Min (ps)
+   ===========================================================  ========  ========
+   ``rst_in``, ``in_valid``, ``in_word``, ``scan_down_in``      486       20
+   ``rst_out``, ``out_valid``, ``out_word``, ``scan_down_out``  417       -40
+   ``scan_up_in``                                               663       230
+   ``scan_up_out``                                              240       -250
+   ``ctrl_west``, ``ctrl_east``                                 394       -10
+   ``scan_en_*``, ``test_mode_*``, flow only                    209       0
+   ===========================================================  ========  ========
+
+Maximum delays are rounded up and the time left inside down. The column's
+own budgets at the grade are those of the Specification,
+section 11.1, with the scan ports at half the cycle (416.5 ps) and the test
+inputs, held in every sign-off mode, at a quarter (208.25 ps).

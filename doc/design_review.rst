@@ -10,7 +10,7 @@ fixed. The specification and the interface specification carry every fix
 listed here.
 
 A later change to the architecture is checked by working its cases in the same
-way, and the cases are added to this document (section 3).
+way, and the cases are added to this document (sections 3 to 5).
 
 The test or run that covers each finding is named in the last column. Tests
 are runs of the top-level testbench (``tb/icu_tb.sv``) selected by
@@ -389,3 +389,170 @@ stagger. The findings are listed below.
        rows are matched at SS, and every crossing's hold is timed apart
        (Budgets and Sizes, section 3.3; Column Floorplan, section 8).
      - ``make flat-timing``
+
+5. Speed Grade at 1.2 GHz
+=========================
+
+The 1.2 GHz grade (Specification, section 11; Budgets and Sizes, section
+3.6) was reviewed before it was built, against the requirements and the
+grade's plan alone, with the budgets worked through both clocks, both
+corners and the three modes. The findings are listed below. Sign-off run 06
+is the clean build of release 1.4 (Release 1.4, in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The word budgets at the grade gave the inside paths before the 30 ps
+       of uncertainty (416 and 347 ps), where section 3.3 gives them after
+       it, so a tile budgeted from them would miss by 30 ps.
+     - defect
+     - Budgets and Sizes, section 3.6, gives 386 and 317 ps after
+       uncertainty.
+     - sign-off ``slack`` of ``tile_1g2``
+   * - G-2
+     - The up-chain split was called even, but against the 1.0 GHz
+       allowances of 200 and 230 ps it takes 23.5 ps from the output path
+       and 60 ps from the input path.
+     - defect
+     - The split is derived from the measured paths instead: 112 and 109 ps
+       in sign-off run 05, which leave 34 and 31 ps at the grade.
+     - sign-off ``slack`` of ``tile_1g2`` and ``tile-func``
+   * - G-3
+     - A tile closed at +20 ps at 833 ps on ``scan_up_out`` keeps only
+       +43.5 ps at 1.0 GHz, under the +50 ps target, and paths of the test
+       modes and of ``pclk`` gain nothing from the slower clock.
+     - defect
+     - Both clocks are signed off on the same layout, and each target is
+       judged on its own run: +20 ps from ``tile_1g2`` and ``column_1g2``,
+       +50 ps from ``tile-func`` and ``column-func``, and flat timing at
+       both clocks.
+     - the six sign-off runs; ``make flat-timing``
+   * - G-4
+     - The time left to a fetch input at 1.0 GHz was quoted as 480 ps (the
+       inside budget) instead of 520 ps, and no inside budget was given at
+       the grade.
+     - defect
+     - Specification, section 11.1: 428 and 344 ps left, inside budgets of
+       388 and 304 ps with 40 ps in hand.
+     - sign-off ``slack`` of ``column_1g2``
+   * - G-5
+     - 344.85 ps left was rounded up to 345 ps and the test inputs' 208.25
+       ps down to 208 ps.
+     - note
+     - Maximum delays are rounded up and time left down (344 ps, 209 ps).
+       The column's SDC keeps the exact shares.
+     - sign-off ``sdc`` of both grades
+   * - G-6
+     - The requirements give the core ports' budgets in ps, and the grade
+       keeps their share of the cycle, so the fetch unit and the sync
+       network must be 75 to 92 ps faster at 1.2 GHz.
+     - risk
+     - None in the block. The grade's locked limits state the shares, and
+       Integration Notes names them as the grade's interface.
+     - not covered by a run of the block
+   * - G-7
+     - The grade defaults to 1.0 GHz, so a step that leaves it unset times
+       a clock that does not bind.
+     - risk
+     - The flow passes ``1g2`` to synthesis and every layout stage, every
+       sign-off mode names its grade, the tile's early check in CI runs
+       both grades, and the hand-off carries one SDC a grade.
+     - ``make ci``; sign-off ``sdc`` of six runs
+   * - G-8
+     - Flat timing ran at one clock only.
+     - risk
+     - ``make flat-timing`` adds func at 833 ps at SS and FF and judges
+       +100 ps at 1.0 GHz and +20 ps at the grade between registers.
+     - ``make flat-timing``
+   * - G-9
+     - IR drop at the grade's power on an unchanged grid passes only if
+       release 1.3 read under 1.44% (column) and 0.38% (tile) scaled.
+     - risk
+     - None before the build. Release 1.3 read 1.413% and 0.270% at
+       1.0 GHz; the grade's drop is judged by sign-off ``ir`` of both
+       levels.
+     - sign-off ``ir`` of ``tile_1g2`` and ``column_1g2``
+   * - G-10
+     - If the workload's activity came from a 1 ns run, power at 833 ps
+       would read 1.2 times too low.
+     - risk
+     - The grade's workload runs the bench at 0.833 ns
+       (``+period_ns=0.833``), and sign-off runs it at the SDC's period.
+     - sign-off ``power`` of ``tile_1g2`` (9.42 mW against 7.90 mW)
+   * - G-11
+     - Nothing showed that the frozen RTL fits 833 ps, and no register can
+       be added to the credit loop or a tile.
+     - risk
+     - Both levels were synthesized and built at 833 ps before the plan
+       was fixed, with the RTL unchanged.
+     - the grade's sign-off runs
+   * - G-12
+     - Closing at 833 ps adds sizing, buffers and SLVT cells inside a fixed
+       outline.
+     - risk
+     - The record gives cell area, utilization, the SLVT share and power
+       at both clocks.
+     - ``make checks`` (cells, floorplan); Release 1.4
+   * - G-13
+     - Hold repair on ``clk``/``pclk`` paths in the test modes adds delay
+       that counts against the func crossing bound, now 833 ps.
+     - risk
+     - The bound is checked in func at both clocks.
+     - sign-off ``slack`` of ``column_1g2``
+   * - G-14
+     - The skew bound of section 9 names func and capture, but the budgets
+       use it in shift as well.
+     - risk
+     - No change: in shift the offsets of tiles 0 and 1 are judged against
+       20 ps and every scan crossing's hold is timed flat.
+     - ``make flat-timing`` shift runs
+   * - G-15
+     - Hold on the lockup latches' paths depends on the half cycle, so the
+       hold checks of the two grades are not all the same.
+     - note
+     - Specification, section 11.2, says so, and hold is repaired with the
+       grade's constraints.
+     - sign-off ``slack`` hold of both grades
+   * - G-16
+     - The crossing bound into ``pclk`` is set by ``pclk``, which does not
+       change, so 833 ps there is tighter than needed.
+     - note
+     - Kept at one core cycle, as written, since it is met.
+     - sign-off ``slack`` of ``column_1g2``
+   * - G-17
+     - The half-cycle paths assume a 50% duty cycle.
+     - note
+     - None. The chip's clock tree delivers the duty cycle, and the 30 ps
+       setup uncertainty covers its error at both clocks.
+     - not covered
+   * - G-18
+     - The clock table and the terms table gave only the 1.0 GHz period.
+     - note
+     - Both list the grade's period.
+     - none needed
+   * - G-19
+     - The comments on the cell limit in the four limits files disagree
+       with its value (10,100 twice is 20,200, not 20,000).
+     - note
+     - None here: the limits files are locked.
+     - not covered
+   * - G-20
+     - The release 1.2 offset quoted in section 3.3 does not follow from
+       the figures beside it.
+     - note
+     - None; the measured offsets of each release stand in its record.
+     - ``make flat-timing``
+   * - G-21
+     - Capture runs at 200 MHz, so no test on the tester tells a part that
+       meets 1.2 GHz from one that meets only 1.0 GHz.
+     - note
+     - None in the block. Speed screening is outside its scope and is
+       named in Integration Notes.
+     - not covered

@@ -270,16 +270,14 @@ mux 0 as a ninth leaf.
    lower, upper branch   BUFx12        channels below tiles 1, 5   two pair muxes, 43 um down and up
    pair stage (x4)       BUFx2         beside its pair mux         the pair's two tile leaves
    tile leaf (x8)        BUFx16f       beside its pair mux         its tile's ``clk``
-   base leaf             BUFx16f       beside pair mux 0           the base stage
-   base stage            BUFx16f       beside the base leaf        the base's core tree
+   base leaf             BUFx16f       beside pair mux 0           the base's core tree
    ====================  ============  ==========================  ====================================
 
 The upper tile's leaf net crosses the lower tile on M7, and the router
 makes the lower one's as long. The tree builder builds the base's core
-tree from the base stage, against the tiles' registers behind their
+tree from the base leaf, against the tiles' registers behind their
 leaves, counting the tile's insertion delay from its timing view, with a
-skew limit of 25 ps and no skew on purpose. The base stage is inserted
-after the tree is built.
+skew limit of 25 ps and no skew on purpose.
 
 8.2 Base and tile clocks
 ------------------------
@@ -293,11 +291,18 @@ in every mode. The base's tree therefore hangs from it, and the base and
 tiles 0 and 1 share their clock down to that mux in func, capture and shift.
 
 Below the mux both sides are built alike. A tile's clock passes the pair
-stage, its leaf, 40 um of M7 and the tile's own tree of two levels (94.1 ps
-at SS and 56.8 ps at FF, from the tile's views). The base's passes its leaf,
-the base stage and its own tree of small stages. Both sides therefore scale
-alike across corners, and the mean arrival of the base registers that
-launch into tile 0 lies 6.7 ps after tile 0's at SS and 5.8 ps before it at FF (sign-off run 05).
+stage, its leaf, 40 um of M7 and the tile's own tree of two levels (92.0 ps
+at SS from the tile's views). The base's passes its leaf and its own tree
+of small stages. Both sides therefore scale alike across corners, and the
+mean arrival of tile 0's registers lies 1.3 ps after that of the base
+registers that launch into them at SS and 6.5 ps after it at FF (sign-off
+run 06).
+
+Release 1.3 had one more BUFx16f after the base's leaf, since its tree left
+the base's registers 15 ps early at both corners. Built at 833 ps, the tree
+leaves them late instead, and with that stage tile 0 was 24.8 ps before the
+base at SS and 8.3 ps before it at FF, so the stage was dropped (Column Run
+13).
 
 The earlier tree started the base at the root mux and padded it with BUFx2
 stages until it met the spine and the tile's insertion delay at SS. The

@@ -302,13 +302,24 @@ use is stopped low.
    =============  =====  ===========  =========  =====================  ===================  ================
    Port           Clock  Period (ns)  Rise (ns)  Func                   Shift                Capture
    =============  =====  ===========  =========  =====================  ===================  ================
-   ``clk``        clk    1.0          0          base core, every tile  stopped              stopped
+   ``clk``        clk    1.0, 0.833   0          base core, every tile  stopped              stopped
    ``pclk``       pclk   10.0         any        APB register file      stopped              stopped
    ``test_clk0``  tclk0  5.0          0          stopped                base, tiles 0 and 1  base, every tile
    ``test_clk1``  tclk1  5.0          1.25       stopped                tiles 2 and 3        no register
    ``test_clk2``  tclk2  5.0          2.5        stopped                tiles 4 and 5        no register
    ``test_clk3``  tclk3  5.0          3.75       stopped                tiles 6 and 7        no register
    =============  =====  ===========  =========  =====================  ===================  ================
+
+The block has two speed grades on one layout (Specification, section 11):
+``clk`` at 1.0 GHz, and at 833 ps in the 1.2 GHz grade, where the fetch,
+credit, ``sync_notify``, ``sync_ready`` and control ports keep their share
+of the cycle (374.85, 458.15, 374.85 and 333.2 ps). A chip that runs the
+column at 1.2 GHz takes the grade's constraints, ``icu_column_func_1g2.sdc``
+and ``icu_tile_func_1g2.sdc``, and its neighbours must meet those budgets.
+Shift, capture and the APB clock are the same in both grades. The grade
+is signed off as ``tile_1g2`` and ``column_1g2``. No test of the block
+tells a part that meets 1.2 GHz from one that meets only 1.0 GHz, since
+capture runs on the 5 ns test clock, so speed screening is the chip's.
 
 In shift and capture ``tclk0`` clocks the base's core and APB registers
 alike. In capture the pair multiplexers select the spine, so ``test_clk1``
@@ -935,6 +946,7 @@ tile's have the same names with ``icu_tile`` and ``ir_tile``.
    ``icu_column_func.sdc``        constraints                                       func
    ``icu_column_shift.sdc``       constraints                                       shift
    ``icu_column_capture.sdc``     constraints                                       capture
+   ``icu_column_func_1g2.sdc``    constraints, 1.2 GHz grade                        func
    ``icu_column.chains``          chain definitions                                 shift
    ``ir_column_func_VDD.png``     static IR map, VDD                                func
    ``ir_column_func_VSS.png``     static IR map, VSS                                func

@@ -249,6 +249,7 @@ and are related.
    Clock        Port             Period (ns)    Rise (ns)    Fall (ns)    Modes             Reaches
    ===========  ===============  =============  ===========  ===========  ================  ==========================================
    ``clk``      ``clk``          1.0            0            0.5          func              base core domain, every tile
+   ``clk``      ``clk``          0.833          0            0.4165       func, 1.2 GHz     as above (section 11)
    ``pclk``     ``pclk``         10.0           0            5.0          func              APB register file
    ``tclk0``    ``test_clk0``    5.0            0            2.5          shift, capture    base, tiles 0 and 1 (all tiles in capture)
    ``tclk1``    ``test_clk1``    5.0            1.25         3.75         shift             tiles 2 and 3
@@ -625,3 +626,80 @@ The Project Checks document gives the command and bad case of each.
 
 The design is signed off when one run from a clean checkout gives SIGNOFF PASS
 at both levels and these scripts pass.
+
+11. Speed Grade at 1.2 GHz
+==========================
+
+11.1 Clock and ports
+--------------------
+
+The block has a second speed grade, ``1g2``: the same RTL and the same layout,
+with the core clock ``clk`` at 833 ps (1.2 GHz) at SS in func. The grade's
+limits stand in ``signoff/tile_1g2.limits.toml`` and
+``signoff/column_1g2.limits.toml``. The core ports keep the share of the cycle
+that section 9 gives them at 1.0 GHz, as listed below.
+
+.. table::
+
+   ============================================  =====  ============  ============
+   Ports                                         Share  1.0 GHz (ps)  1.2 GHz (ps)
+   ============================================  =====  ============  ============
+   ``fetch_*`` inputs, ``fetch_credit`` outputs  45%    450           374.85
+   ``sync_notify`` input                         55%    550           458.15
+   ``sync_ready`` output                         45%    450           374.85
+   ``ctrl_*`` outputs                            40%    400           333.2
+   ============================================  =====  ============  ============
+
+Unchanged from 1.0 GHz: ``pclk`` and its APB budgets, the four test clocks and
+every budget of shift and capture, the 5% OCV, the setup and hold uncertainty
+(30 and 10 ps), the inter-tile skew bound (20 ps), the IR-drop limits, the
+cell bars, the routing layers, the die-area goals and every architectural
+latency of section 2. The RTL is the same, so a word still takes one cycle per
+tile and reaches tile 7's controls 10 cycles after the queue head.
+
+After 30 ps of uncertainty a fetch input has 428 ps of the cycle left (520 ps
+at 1.0 GHz) and the sync input 344 ps (420 ps). Inside budgets of 388 ps and
+304 ps keep the same 40 ps in hand as at 1.0 GHz. The bounds on the
+``clk``/``pclk`` crossings and on the reset pins are one core cycle, so at
+the grade they are 833 ps. The scan ports, idle in func, take half the core
+cycle (416.5 ps). Maximum delays derived at the grade are rounded up, and
+the time left inside is rounded down.
+
+11.2 One layout for both clocks
+-------------------------------
+
+Both levels are built at 833 ps. The final databases are signed off in six
+configurations, listed below; all six must give SIGNOFF PASS.
+
+.. table::
+
+   ======  ==============================  ================  ========================
+   Level   Configuration                   Name              Core clock and power run
+   ======  ==============================  ================  ========================
+   tile    ``signoff/tile.toml``           ``tile-func``     1,000 ps, workload
+   tile    ``signoff/tile.toml``, shift    ``tile-shift``    1,000 ps, chain shift
+   tile    ``signoff/tile_1g2.toml``       ``tile_1g2``      833 ps, workload
+   column  ``signoff/column.toml``         ``column-func``   1,000 ps, workload
+   column  ``signoff/column.toml``, shift  ``column-shift``  1,000 ps, chain shift
+   column  ``signoff/column_1g2.toml``     ``column_1g2``    833 ps, workload
+   ======  ==============================  ================  ========================
+
+The constraints take the grade from ``ICU_GRADE`` (``1g0``, the default, or
+``1g2``), which changes only the core clock of func and the budgets that
+follow from it. Every sign-off mode names its grade, and the flow builds and
+repairs at ``1g2``. Both grades ask the same minimum delay of every port, so
+the hold checks of paths launched and captured on the rising edge are the
+same at both. A path from an up chain's lockup latch has half a cycle less
+at 833 ps, so hold is repaired with the grade's constraints.
+
+11.3 Targets of the grade
+-------------------------
+
+At 833 ps the setup margin at SS is at least +20 ps at both levels and in flat
+timing between registers. At 1.0 GHz the same layouts keep at least +50 ps at
+both levels and +100 ps in flat timing between registers. Every other target
+of the project holds at both clocks: hold at SS and FF in every mode, the
+base-to-tile offsets and the inter-tile skew, the SLVT and hold-cell shares,
+and the IR drop, which is judged at the grade's peak power and in shift.
+Functional power at 1.0 GHz may grow by at most 10% over release 1.3 (tile
+7.90 mW, column 81.13 mW) unless the record gives the reason.

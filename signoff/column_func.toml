@@ -9,4 +9,4 @@
 [power]
 mode     = "func"
 workload = "test=workload"
-macro_mw.icu_tile = 7.898
+macro_mw.icu_tile = 7.858
