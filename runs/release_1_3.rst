@@ -37,11 +37,12 @@ lands on the column's worst setup path. No RTL changed, and nothing under
 =====================================
 
 ``make flat-timing`` now finds the base registers that launch into tile 0
-(820 flip-flops and the eight chain-end latches), prints their mean clock
-arrival, tile 0's and the offset, with the base's mean over all its
-registers, and judges the offset against the budget's 20 ps, and against
-10 ps at FF in func and capture. In shift it judges tile 1 as well. Run on
-release 1.2's final views, the check failed as it must:
+(821 flip-flops and the eight chain-end latches, 829 in all, as each flat
+log of run 05 prints), prints their mean clock arrival, tile 0's and the
+offset, with the base's mean over all its registers, and judges the offset
+against the budget's 20 ps, and against 10 ps at FF in func and capture. In
+shift it judges tile 1 as well. Run on release 1.2's final views, the check
+failed as it must:
 
 .. code-block:: text
 
