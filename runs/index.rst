@@ -262,6 +262,24 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,412.2 (column), 1,505.7 (tile)
      - e81b8ac
+   * - `column 13 <column_13_speed_grade.rst>`_, attempts A to C at 833 ps
+     - sign-off slack, flat timing of func
+     - C: +36.5 at 833 ps, +128.3 at 1.0 GHz (column); +34.1, +57.8 (tile)
+     - 0
+     - C: +3.1 (column), +8.2 (tile)
+     - 0
+     - 0
+     - 4,377.5 (column), 1,505 (tile)
+     - e0bb3f3
+   * - `sign-off 06 and release 1.4 <release_1_4.rst>`_, both levels, both clocks
+     - SIGNOFF PASS, all six
+     - +36.5 (column_1g2), +128.3 (column-func), +34.1 (tile_1g2), +57.8 (tile-func)
+     - 0
+     - +3.1 (column), +8.2 (tile)
+     - 0
+     - 0
+     - 4,377.5 (column), 1,505 (tile)
+     - faa59d5
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
