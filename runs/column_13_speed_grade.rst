@@ -51,10 +51,12 @@ the core inputs (``eco_inputs.rpt``) and sign-off's agree as below.
    ``fetch_valid[18]`` to credits of channel 18 (C)    +34.7     +36.5
    ==================================================  ========  ========
 
-The tile's router reads its latch outputs into ``scan_up_out`` about 20 ps
-more pessimistic than sign-off (+7.6 against +34.1 ps at 833 ps), because
-it counts an output budget from the reference register's early arrival.
-That errs on the safe side and was left.
+The tile's router reads its latch outputs into ``scan_up_out`` about 27 ps
+more pessimistic than sign-off (+7.6 against +34.1 ps at 833 ps). With the
+same parasitics it took the reference register's arrival for the output
+budget 17 ps earlier than sign-off's timer does, which looks like the early
+arrival; this was not traced further. It errs on the safe side and was
+left.
 
 2. Attempts
 ===========
