@@ -287,6 +287,10 @@ proc table {rows} {
     return $text
 }
 
+# A script that only needs the procedures above sources this file with
+# ::paths_procedures_only set.
+if {[info exists ::paths_procedures_only]} { return }
+
 if {[catch {
     read_design
     set budgets    [port_budgets]
