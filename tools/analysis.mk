@@ -221,3 +221,31 @@ column-model-test:
 	        > $(COLUMN_MODEL_CASE)/fast_model.log 2>&1 && \
 	    $(call column_model_run,netlist,fast,,$(COLUMN_MODEL_CASE),833) > $(COLUMN_MODEL_CASE)/fast_netlist.log 2>&1 && \
 	    $(call column_model_compare,fast,$(COLUMN_MODEL_CASE),833))
+
+# ============================================================================
+# Closure classes
+# ============================================================================
+
+# Worst setup path of each closure class of scripts/closure_classes.txt, in
+# func at SS at both grades, on the sign-off run's own extraction
+CLASSES_DIR    := $(ANALYSIS_BUILD)/classes
+CLASSES_GRADES := 1g0 1g2
+CLASSES_FILE   ?= scripts/closure_classes.txt
+
+# $(1) level, $(2) grade
+classes_run = ICU_GRADE=$(2) PATHS_CLASSES_FILE=$(CLASSES_FILE) \
+              PATHS_LEVEL=$(1) PATHS_MODE=func PATHS_CORNER=slow PATHS_LIBS="$(strip $(call analysis_libs,$(1),slow))" \
+              PATHS_NETLIST=$(ANALYSIS_VIEWS_$(1))/icu_$(1).v PATHS_SPEF=$(ANALYSIS_SIGNOFF_$(1))/parasitics/SS.spef \
+              PATHS_SDC=constraints/$(1).sdc PATHS_SIGNOFF=$(ANALYSIS_SIGNOFF_$(1)) PATHS_HOLD_NAME='$(HOLD_NAME)' \
+              PATHS_REPORT=$(CLASSES_DIR)/$(1)_$(2).txt \
+              sta -no_init -exit -threads $(ANALYSIS_THREADS) scripts/class_paths.tcl
+
+.PHONY: class-paths
+class-paths:
+	@mkdir -p $(CLASSES_DIR)
+	@rm -f $(CLASSES_DIR)/*.txt
+	@status=0; \
+	$(foreach level,$(ANALYSIS_LEVELS),$(foreach grade,$(CLASSES_GRADES), \
+	    $(call classes_run,$(level),$(grade)) > $(CLASSES_DIR)/$(level)_$(grade).log 2>&1 || status=1; \
+	    grep -E "^(CLASS|ERROR)|class_paths" $(CLASSES_DIR)/$(level)_$(grade).log;)) \
+	exit $$status
