@@ -90,8 +90,8 @@ Synthesis at 833 ps mapped the base's intake, queue and issue logic for
 the shorter cycle, so the classes that release 1.3's margins predicted to
 miss (queue read pointer to issue word, fetch inputs to the credit
 counter, flat setup between registers) met the grade without a change of
-RTL, sizing by hand or placement. The column took 1.73% SLVT cells and the
-tile none.
+RTL, sizing by hand or placement. The column took 2.05% SLVT cells and the
+tile none (``make check-cells``, sign-off run 06).
 
 3. Still Open
 =============
