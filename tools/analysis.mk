@@ -227,7 +227,7 @@ column-model-test:
 # ============================================================================
 
 # Worst setup path of each closure class of scripts/closure_classes.txt, in
-# func at SS at both grades, on the sign-off run's own extraction
+# func at SS at both grades, on the parasitics that ANALYSIS_PARASITICS picks
 CLASSES_DIR    := $(ANALYSIS_BUILD)/classes
 CLASSES_GRADES := 1g0 1g2
 CLASSES_FILE   ?= scripts/closure_classes.txt
@@ -235,7 +235,7 @@ CLASSES_FILE   ?= scripts/closure_classes.txt
 # $(1) level, $(2) grade
 classes_run = ICU_GRADE=$(2) PATHS_CLASSES_FILE=$(CLASSES_FILE) \
               PATHS_LEVEL=$(1) PATHS_MODE=func PATHS_CORNER=slow PATHS_LIBS="$(strip $(call analysis_libs,$(1),slow))" \
-              PATHS_NETLIST=$(ANALYSIS_VIEWS_$(1))/icu_$(1).v PATHS_SPEF=$(ANALYSIS_SIGNOFF_$(1))/parasitics/SS.spef \
+              PATHS_NETLIST=$(ANALYSIS_VIEWS_$(1))/icu_$(1).v PATHS_SPEF=$(strip $(call paths_spef,$(1),slow)) \
               PATHS_SDC=constraints/$(1).sdc PATHS_SIGNOFF=$(ANALYSIS_SIGNOFF_$(1)) PATHS_HOLD_NAME='$(HOLD_NAME)' \
               PATHS_REPORT=$(CLASSES_DIR)/$(1)_$(2).txt \
               sta -no_init -exit -threads $(ANALYSIS_THREADS) scripts/class_paths.tcl
