@@ -279,7 +279,7 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 0
      - 4,377.5 (column), 1,505 (tile)
-     - faa59d5
+     - 48a0871
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
