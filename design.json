@@ -41,6 +41,7 @@
       "+test=credit",
       "+test=reset_skew",
       "+test=core_reset",
+      "+test=reset_sweep",
       "+test=apb_reset",
       "+test=inject",
       "+test=apb",

@@ -668,8 +668,10 @@ package icu_model_pkg;
       end
       merge(next);
 
-      // Core reset times, which every candidate shares
-      if (reset && !core_was_reset)
+      // Core reset times, which every candidate shares. A reset counts from
+      // the edge that puts the base into it, which is when in_reset() first
+      // holds for a transfer opened between edges.
+      if (candidates[0].in_reset() && !reset)
         core_reset_since = now;
       if (!reset && core_was_reset)
         core_release_time = now;

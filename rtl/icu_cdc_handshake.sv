@@ -28,6 +28,9 @@ module icu_cdc_handshake #(
   logic request_clk;
   logic request_seen;
   logic apb_down;
+  logic down_seen;
+  logic down_risen;
+  logic settled;
   logic armed;
   logic acknowledge;
   logic response_clk;
@@ -98,10 +101,33 @@ module icu_cdc_handshake #(
     .q   (apb_down)
   );
 
+  // The APB side's copy of the core reset, returned to the core
+  icu_sync_cell #(.WIDTH(1)) u_core_down_sync (
+    .clk (clk),
+    .d   (core_down),
+    .q   (down_seen)
+  );
+
+  // Settled
+  // After a core reset the core waits until it has seen the APB side's copy
+  // of that reset rise and fall. By then the APB side has dropped every
+  // request that was open when it saw the reset, and ended its transfer
+  // with pslverr, so no such request is served after the reset.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      down_risen <= 1'b0;
+      settled    <= 1'b0;
+    end else if (down_seen) begin
+      down_risen <= 1'b1;
+    end else if (down_risen) begin
+      settled    <= 1'b1;
+    end
+  end
+
   // Acknowledge
-  // The core serves a request only after it has seen the flag low since its
-  // last reset or acknowledge. A request still standing from before a reset
-  // of either side is therefore never taken as new.
+  // The core serves a request only after it has settled and has seen the
+  // flag low since its last reset or acknowledge. A request still standing
+  // from before a reset of either side is therefore never taken as new.
   assign serve = armed & request_seen & ~apb_down;
 
   always_ff @(posedge clk) begin
@@ -109,7 +135,7 @@ module icu_cdc_handshake #(
       armed       <= 1'b0;
       acknowledge <= 1'b0;
     end else if (~request_seen) begin
-      armed       <= 1'b1;
+      armed       <= settled;
       acknowledge <= 1'b0;
     end else if (serve) begin
       armed       <= 1'b0;
