@@ -12,7 +12,7 @@ BENCH_RTL     := rtl/icu_pkg.sv rtl/icu_sync_cell.sv rtl/icu_reset_sync.sv \
                  rtl/icu_sync_release.sv rtl/icu_apb_regs.sv rtl/icu_base.sv \
                  rtl/icu_slice.sv rtl/icu_tile.sv rtl/icu_column.sv
 BENCH_FILES   := model/icu_model.sv tb/icu_bench_pkg.sv tb/icu_tb.sv
-BENCH_RUNS    := workload nop sync credit reset_skew core_reset apb_reset inject apb shift random
+BENCH_RUNS    := workload nop sync credit reset_skew core_reset reset_sweep apb_reset inject apb shift random
 BENCH_PERIOD  := 1
 
 # Kit cells that the RTL instantiates, from the platform's behavioural models
