@@ -55,9 +55,12 @@ tile-image: $(TILE_IMAGE)
 # Shift power window
 # ============================================================================
 
-# Both shift variants average their power over the bench's shift alone. The
-# bench prints the window of its shift run, so the window follows the bench.
-SHIFT_WORKLOAD   := test=shift +period_ns=5
+# Both shift variants take their power from the bench's chain shift on the
+# final netlist: scan_in alternates in every test period, first for 3,300
+# periods that fill the longest chain (3,217 flip-flops and its latches),
+# then for a window of 3,300 more in which every flip-flop toggles in every
+# period. The bench prints the window, so the window follows the bench.
+SHIFT_WORKLOAD   := test=shift +period_ns=5 +shift_fill=3300 +shift_window=3300
 SHIFT_WINDOW     := $(BUILD)/power/shift_window.toml
 TILE_SHIFT_POWER := $(BUILD)/power/tile_shift_power.toml
 

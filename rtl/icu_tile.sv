@@ -12,9 +12,7 @@ module icu_tile
   input  logic [WORD_BITS*CHANNELS-1:0]  in_word,
   input  logic                           scan_en_in,
   input  logic                           test_mode_in,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CHAINS-1:0]              scan_up_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [CHAINS-1:0]              scan_down_out,
 
   // North edge
@@ -24,9 +22,7 @@ module icu_tile
   output logic                           scan_en_out,
   output logic                           test_mode_out,
   output logic [CHAINS-1:0]              scan_up_out,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CHAINS-1:0]              scan_down_in,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Side edges
   output logic [CTRL_BITS*HALF-1:0]      ctrl_west,
@@ -91,8 +87,10 @@ module icu_tile
   assign scan_en_out   = scan_en_in;
   assign test_mode_out = test_mode_in;
 
-  // Scan insertion connects the chain segments
-  assign scan_up_out   = '0;
-  assign scan_down_out = '0;
+  // Scan insertion puts the tile's chain segments between these ports. In
+  // the RTL the chains pass straight through, so that a simulation with RTL
+  // tiles beside a netlist carries the shifted pattern on.
+  assign scan_up_out   = scan_up_in;
+  assign scan_down_out = scan_down_in;
 
 endmodule

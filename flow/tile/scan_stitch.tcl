@@ -16,11 +16,12 @@ foreach master [list $buffer_master $lockup_master] {
 set clock_net [[$block findBTerm clk] getNet]
 
 # ----------------------------------------------------------------------------
-# Ties on the scan outputs
+# Feedthroughs on the scan outputs
 # ----------------------------------------------------------------------------
 
-# The RTL ties every scan output low. The ports are freed, and each tie cell
-# that is left without a load is removed with its net.
+# The RTL passes each chain straight from its scan input to its scan output,
+# which synthesis leaves as a buffer. The output ports are freed, and each
+# buffer that is left without a load is removed with its net.
 set tie_nets {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     foreach port [list "scan_up_out\[$chain\]" "scan_down_out\[$chain\]"] {
@@ -48,7 +49,7 @@ foreach net $tie_nets {
     }
     odb::dbNet_destroy $net
 }
-puts "scan_stitch: $removed tie cells removed from the scan outputs"
+puts "scan_stitch: $removed feedthrough cells removed from the scan outputs"
 
 # ----------------------------------------------------------------------------
 # Segments
@@ -175,4 +176,16 @@ global_connect
 foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
 if {$stitched != $count} { error "scan_stitch: $stitched of $count flops stitched" }
+
+# No feedthrough is left: each scan input drives its port buffer alone.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach direction {up down} {
+        set loads [lmap iterm [[[$block findBTerm "scan_${direction}_in\[$chain\]"] getNet] getITerms] {
+            [$iterm getInst] getName
+        }]
+        if {$loads ne [list "scan_${direction}_input_$chain"]} {
+            error "scan_stitch: scan_${direction}_in\[$chain\] drives $loads"
+        }
+    }
+}
 puts "scan_stitch: $count flops in $segments segments of $chains chains"
