@@ -34,6 +34,15 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The tile's RTL passes each scan chain straight through, and scan stitching
+# replaces every feedthrough with the tile's chain segments, so the paths
+# from scan inputs to scan outputs do not exist in the layout and are not
+# timed here (scan_stitch.tcl fails if one is left).
+if {$top eq "icu_tile"} {
+    set_false_path -from [get_ports {scan_up_in[*] scan_down_in[*]}] \
+                   -to   [get_ports {scan_up_out[*] scan_down_out[*]}]
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
