@@ -270,8 +270,9 @@ columns, which must sample it at the same ``clk`` edge. That logic and its
 wiring are the chip's. ``sync_notify`` is a single-cycle pulse. A
 notification while a release is pending is ignored and sets a sticky overrun
 bit, so the chip must not notify again until it has seen ``sync_ready`` fall
-and rise again. The timing of the release is given in the interface
-specification (section Sync park and release).
+and rise again. Both columns must hold the same ``SYNC_DELAY``, so software
+changes it only while no notification can arrive. The timing of the release
+is given in the interface specification (section Sync park and release).
 
 2.7 APB
 -------
@@ -279,8 +280,9 @@ specification (section Sync park and release).
 Each column is an APB3 slave on ``pclk`` with a 12-bit byte address and
 32-bit data, selected by a ``psel`` of its own from the chip's APB bridge.
 Local registers answer with no wait state, and registers on the core side
-add wait states. A transfer to a core register ends within twelve ``pclk``
-cycles when ``clk`` runs at least four times faster than ``pclk``. Errors
+add wait states. ``clk`` must run at least four times faster than ``pclk``.
+While the core is out of reset, a core transfer ends within twelve ``pclk``
+cycles of the edge that starts it. Errors
 end with ``pslverr``. Once raised, ``pready`` stays high with ``prdata`` and
 ``pslverr`` until the edge at which ``psel`` and ``penable`` are sampled
 high with it (Interface Specification, section Transfers). The register map

@@ -160,7 +160,9 @@ edges F+3, F+4, F+5 and F+6, and is therefore high during the four cycles that
 end at edges F+4 to F+7. No word can have been popped before edge F+7, so these
 pulses never meet a pop credit.
 
-The fetch unit must be counting credits by edge F+4. A fetch unit whose own
+The fetch unit must be reset with every core reset, so that it holds no
+credit when it starts counting. It must be counting credits by edge F+4. A
+fetch unit whose own
 reset synchronizer resolves zero, one or two cycles after the base's (edge F,
 F+1 or F+2) meets this and holds four credits by edge F+7, after which every
 channel can carry one word per cycle.
@@ -252,9 +254,10 @@ A release is pending from edge E to edge E + 1 + d inclusive. A notification
 sampled at any edge from E+1 to E+1+d is ignored and sets the sticky overrun
 bit of ``SYNC_STATUS``. A notification sampled at E+2+d or later is a new one.
 A notification that finds no channel parked is accepted and releases nothing.
+A notification sampled while the base is in reset is ignored.
 
-A write of ``SYNC_DELAY`` takes effect at one core edge, named W. When W is at or
-before E, the notification at E uses the new value. When W is after E, the
+A write of ``SYNC_DELAY`` takes effect at one core edge, named W. W is the edge
+after the one at which the core serves the request. When W is at or before E, the notification at E uses the new value. When W is after E, the
 pending release keeps the value it took, and the new value applies from the
 next notification.
 
@@ -391,14 +394,17 @@ at that edge. ``paddr[1:0]`` is ignored.
 A local register answers with no wait state: ``pready`` is high in the first
 access cycle. Once raised, ``pready`` stays high, with ``prdata`` and
 ``pslverr``, until the edge at which ``psel`` and ``penable`` are sampled high
-with it, which ends the transfer. A register on the core side is reached through a request and
-acknowledge handshake, and the transfer has wait states. When ``clk`` runs at
-least four times faster than ``pclk`` and the core is out of reset, a core
-transfer ends within twelve ``pclk`` cycles. The exact number is not fixed.
+with it, which ends the transfer. ``pready`` falls at that edge and is low
+between transfers. A register on the core side is reached through a request and
+acknowledge handshake, and the transfer has wait states. ``clk`` must run at
+least four times faster than ``pclk``. While the core is out of reset, a core
+transfer ends within twelve ``pclk`` cycles of the edge that starts it. The
+exact number is not fixed.
 
 A transfer ends with ``pslverr`` high, and no effect, for an address that is not
 mapped, a write to a read-only register, a core register while the core is in
-reset (section 10), and an injection that section 9.5 refuses.
+reset (section 10), and an injection that section 9.5 refuses. An unmapped
+address is answered with ``pslverr`` and no wait state.
 
 9.2 Register map
 ----------------
@@ -446,9 +452,10 @@ ignored on writes.
    ``INJECT``          7:0     opcode of the injected word (WO)
    ==================  ======  ======================================================
 
-A read of ``INJECT`` returns 0 with no error. A core register is read from a
-snapshot that the core takes at the edge at which it serves the request, so the
-fields of one read are consistent with each other. A W1C bit that is set
+A read of ``INJECT`` returns 0 with no error while the core is out of reset.
+A core register is read from a snapshot of the state as sampled at the edge at
+which the core serves the request, so the fields of one read are consistent
+with each other. A W1C bit that is set
 by an event at the same core edge as its clearing write stays set.
 
 9.4 Release delay and status
@@ -466,8 +473,8 @@ The core serves it at one core edge:
 
 * an opcode of 0x00 or 0x01 is refused with ``pslverr``, and the pending
   register is left unchanged;
-* if the channel already has a word pending, the write is refused with
-  ``pslverr``;
+* if the channel has a word pending as sampled at that edge, the write is
+  refused with ``pslverr``;
 * otherwise the word is loaded into the channel's pending register and the
   transfer ends without error.
 
@@ -517,7 +524,9 @@ core reset ends with ``pslverr``. Whether its action took place before the
 reset is free; any effect is cleared by the reset, except that an injected
 word already issued stays issued. A transfer that starts while the APB side
 sees the core in reset ends with ``pslverr`` and no wait state. The APB side
-sees the core leave reset within four ``pclk`` cycles of edge F. A transfer
+sees a core reset within four ``pclk`` cycles of the first ``clk`` edge that
+samples ``rst_n`` low, and sees the core leave reset within four ``pclk``
+cycles of edge F. A transfer
 that starts earlier may end either way, and one that starts later is served.
 A request that is still standing when the core leaves reset is never taken as
 new.
