@@ -175,9 +175,10 @@ reason = "the tester holds both resets while it shifts and captures, and both sy
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_base.u_handshake.request_flag", "u_base.u_handshake.acknowledge",
-          "u_base.u_core_reset.u_sync.stage2", "u_base.u_apb_reset.u_sync.stage2"]
+          "u_base.u_core_reset.u_sync.stage2", "u_base.u_apb_reset.u_sync.stage2",
+          "u_base.u_handshake.u_core_reset_sync.stage2"]
 modes  = ["func"]
-reason = "request and acknowledge flags and each side's synchronized reset, each into a two-flop synchronizer of the other domain"
+reason = "request and acknowledge flags, each side's synchronized reset, and the APB side's copy of the core reset returned to the core, each into a two-flop synchronizer of the other domain"
 
 # The request and response words are held while the flag crosses, and the
 # receiving side takes them only once its synchronized flag says so.
