@@ -75,9 +75,16 @@ The findings of the first review are listed below.
      - Minimum widths of 16 ``clk`` and 4 ``pclk`` cycles. Each side sees the
        other's reset, both abandon an open handshake, a standing request is
        not new after reset, and no reset clears data that the other side may
-       sample.
+       sample. The APB side can see a minimum core reset only after the core
+       has left it, so after a core reset the core serves no request until
+       it has seen the APB side's copy of that reset rise and fall; a
+       transfer that ends with ``pslverr`` then has no effect after the
+       reset.
      - ``+test=core_reset``, ``+test=apb_reset`` (minimum width in each phase
-       of the injection, delay and status handshakes), ``+test=inject``
+       of the injection, delay and status handshakes), ``+test=inject``,
+       ``+test=reset_sweep`` (``SYNC_DELAY`` and ``INJECT`` writes started
+       from before ``rst_n`` falls to four ``pclk`` cycles after F, at eight
+       ``pclk`` phases and both clock periods)
    * - DR-6
      - At 94 x 47 um, 58% of the area less the keep-out is 2,504 um2, which the
        synthesized cells fill alone. After taps, tree, repair and scan the tile
@@ -541,8 +548,9 @@ is the clean build of release 1.4 (Release 1.4, in the run records).
      - The comments on the cell limit in the four limits files disagree
        with its value (10,100 twice is 20,200, not 20,000).
      - note
-     - None here: the limits files are locked.
-     - not covered
+     - The locked limits files now say that the limit is 10,100 doubled and
+       rounded down; the value is unchanged.
+     - ``signoff lock``
    * - G-20
      - The release 1.2 offset quoted in section 3.3 does not follow from
        the figures beside it.

@@ -324,8 +324,13 @@ Both pins are asserted asynchronously. The core reset reaches tile 7 ten edges
 after ``rst_n`` is sampled low (two synchronizer stages and eight tile
 registers). A 16-cycle reset therefore reaches tile 7 before ``rst_n``
 rises. Each side of a crossing sees a synchronized copy of the other side's
-reset, and the minimum widths let that copy see the pulse (16 ns spans at least
-one ``pclk`` edge). Each domain can be reset alone. The outcome of a reset of
+reset, and the minimum widths let that copy see the pulse: the base's core
+reset lasts at least 16 ``clk`` cycles, which span at least four ``pclk``
+cycles since ``clk`` must run at least four times faster. The APB side may
+see a minimum core reset only after the core has left it, so after a core
+reset the core serves no APB request until it has seen the APB side's copy
+of that reset rise and fall. A core transfer that the APB side ends with
+``pslverr`` therefore has no effect after the reset. Each domain can be reset alone. The outcome of a reset of
 one domain, and the fetch unit's window for the initial credits, are defined in
 the interface specification (sections Resets and Initial credits after reset).
 
@@ -545,8 +550,12 @@ listed below.
 
 The limit holds in func and in shift. Peak functional power comes from the
 testbench's sustained workload run, with all channels issuing in each cycle.
-Shift power comes from the shift run on the final netlist, in which all
-flip-flops toggle.
+Shift power comes from the testbench's chain shift on the final netlist:
+``scan_in`` alternates in every test period, and the power is averaged over
+3,300 periods that follow 3,300 periods of filling, so that every flip-flop of
+the netlist toggles in every period of the window. The RTL tiles around a
+netlist pass the chains straight through, so that the pattern reaches every
+segment of the netlist.
 
 9. Timing Budgets
 =================
