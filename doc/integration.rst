@@ -10,11 +10,11 @@ the chip's APB and test logic on the west edge of its base. Power enters
 through bump pads on M9. The behaviour of the ports is defined in the
 interface specification, and the structure and timing in the specification.
 
-The figures here are those of sign-off run 05, which rebuilt both levels
-after release 1.2 (commit 922e25e) with the base's clock taken from pair
-mux 0, with the outlines unchanged and the tile as in sign-off run 04.
-Release 1.3 is that layout, and its hand-off views supersede those of
-release 1.2.
+The hand-off views are those of release 1.5 (sign-off run 07). The
+figures of section 6, power and IR drop, are run 07's. The other figures
+here are those of sign-off run 05 (release 1.3), which had the same
+outlines and pins; they were not measured again on the later layouts,
+whose own figures stand in their run records.
 
 1. Outline and Placement
 ========================
@@ -676,10 +676,12 @@ listed below.
 6.3 Load
 --------
 
-The column drew 81.13 mW at TT in the sustained workload run and 24.64 mW in
-the chain shift run, the tiles included at 7.898 mW and 2.446 mW each
-(sign-off run 05). At the 0.7 V of the typical corner the functional figure
-is about 116 mA, or about 13 mA for each VDD pad if the pads share it evenly.
+The column drew 80.48 mW at TT in the sustained workload run at 1.0 GHz,
+95.78 mW at the 1.2 GHz grade and 29.41 mW in the chain shift, in which
+every flip-flop toggles in every test period; the tiles are included at
+7.819, 9.345 and 2.840 mW each (sign-off run 07). At the 0.7 V of the
+typical corner the grade's figure is about 137 mA, or about 15 mA for each
+VDD pad if the pads share it evenly.
 
 6.4 IR drop shares
 ------------------
@@ -696,13 +698,16 @@ are listed below.
    ======  =============  ==================  ===============  ================
    Level   Share at peak  Measured from       Func, VDD / VSS  Shift, VDD / VSS
    ======  =============  ==================  ===============  ================
-   tile    0.5%           the tile's M6 pins  0.270% / 0.270%  0.075% / 0.073%
-   column  1.9%           the M9 pads         1.406% / 1.334%  0.447% / 0.415%
-   both    2.4%           the M9 pads         1.676% / 1.604%  0.522% / 0.488%
+   tile    0.5%           the tile's M6 pins  0.427% / 0.416%  0.086% / 0.088%
+   column  1.9%           the M9 pads         1.579% / 1.512%  0.601% / 0.570%
+   both    2.4%           the M9 pads         2.006% / 1.928%  0.687% / 0.658%
    ======  =============  ==================  ===============  ================
 
-The figures of both levels are the worst drops of each rail in the four
-configurations of sign-off runs 04 (tile) and 05 (column).
+The figures are the worst drops of each rail, in percent of 0.7 V, from
+the voltage files of sign-off run 07: func at the grade's peak power
+(``tile_1g2``, ``column_1g2``), which is above the 1.0 GHz drops (tile
+0.356% / 0.348%, column 1.323% / 1.267%), and shift from ``tile-shift``
+and ``column-shift``.
 
 6.5 The chip's own drop
 -----------------------
@@ -719,15 +724,16 @@ power.
    =============  ===========  =================
    Mode and rail  Both levels  Left for the chip
    =============  ===========  =================
-   func, VDD      2.10%        0.90% (6.3 mV)
-   func, VSS      2.00%        1.00% (7.0 mV)
-   shift, VDD     0.63%        2.37% (16.6 mV)
-   shift, VSS     0.61%        2.39% (16.7 mV)
+   func, VDD      2.51%        0.49% (3.4 mV)
+   func, VSS      2.41%        0.59% (4.1 mV)
+   shift, VDD     0.86%        2.14% (15.0 mV)
+   shift, VSS     0.82%        2.18% (15.2 mV)
    =============  ===========  =================
 
 The millivolts are of the 0.7 V of the typical corner. Adding the worst drop
 of each level is pessimistic, because the column's worst drop lies in the
-base's south corners, away from the tiles (sign-off run 05). A chip drop
+base's south-east corner, away from the tiles (IR maps of sign-off run 07).
+A chip drop
 above these figures breaks the 3% limit in that mode.
 
 The IR maps of both levels in both modes are drawn from the four sign-off

@@ -611,7 +611,8 @@ configuration. The configurations are listed below.
 
 The locked limits are ``signoff/tile.limits.toml`` and
 ``signoff/column.limits.toml``. Each level has a second configuration with the
-same limits that takes its power from the shift run, for the IR drop in shift.
+same limits that takes its power from the chain shift (section 8), for the IR
+drop in shift.
 
 Scripts of the project measure what the command does not, as listed below.
 The Project Checks document gives the command and bad case of each.

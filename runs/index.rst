@@ -280,6 +280,15 @@ clocks. Cell area excludes taps and fill.
      - 0
      - 4,377.5 (column), 1,505 (tile)
      - 48a0871
+   * - `sign-off 07 and release 1.5 <release_1_5.rst>`_, both levels, both clocks, new layout from mended RTL
+     - SIGNOFF PASS, all six
+     - +35.2 (column_1g2), +120.0 (column-func), +31.0 (tile_1g2), +54.5 (tile-func)
+     - 0
+     - +2.5 (column), +8.5 (tile)
+     - 0
+     - 0
+     - 4,381.0 (column), 1,505.1 (tile)
+     - 77591eb
 
 The tile's sign-off was repeated at 9c6cb35, after the testbench changed,
 with the same verdict and figures in func; the shift variant's power moved
