@@ -189,6 +189,13 @@ passing:
    IR maps                              tile 0.356% func, 0.088% shift; column 1.323%, 0.601%
    ===================================  ============================================================
 
+``make hold-buffers``, run afterwards on the same build, accounts for all
+2,936 hold buffers of the column (5.17% of its cell area): 1,795 on the
+fetch and sync inputs, 936 in scan segments, 99 in the channels' logic, 67
+on APB inputs, 31 on credit and APB outputs and 8 in other base logic, all
+in the base, so none lies on the words into tile 0. The tile has 153 (0.66%)
+and 844 delay cells under other names (3.57%).
+
 ``make signoff`` also wrote the hand-off, 38 files at 77591eb, and the IR
 maps in ``doc/images``, which are committed from that checkout with this
 record.
