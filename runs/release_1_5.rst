@@ -189,6 +189,13 @@ passing:
    IR maps                              tile 0.356% func, 0.088% shift; column 1.323%, 0.601%
    ===================================  ============================================================
 
+The RTL checks ran on the release RTL in the working checkout: ``make
+bench`` (12 runs in Verilator, ``reset_sweep`` among them) and ``make
+bench-poppy`` (the same runs and the tile bench's two seeds in the
+four-state simulator) all gave BENCH PASS; ``make xcheck`` gave XCHECK
+PASS, and ``make xcheck-selftest`` failed as it must without a reset. CI
+(``.ci/run`` with an empty HOME, at 77591eb) passed in 179 s.
+
 ``make hold-buffers``, run afterwards on the same build, accounts for all
 2,936 hold buffers of the column (5.17% of its cell area): 1,795 on the
 fetch and sync inputs, 936 in scan segments, 99 in the channels' logic, 67
