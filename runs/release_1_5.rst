@@ -207,10 +207,16 @@ and 844 delay cells under other names (3.57%).
 maps in ``doc/images``, which are committed from that checkout with this
 record.
 
-4. Failed or Not Run
+4. Release Runs
+===============
+
+``signoff run ... --release`` then ran on all six configurations on run
+07's build, each into its own folder under ``build/release``, and each gave
+SIGNOFF PASS with the counts of section 3 (03:53 to 04:39 UTC).
+
+5. Failed or Not Run
 ====================
 
-- ``signoff run ... --release`` was not run on release 1.5.
 - ``make class-paths`` was not run on release 1.5.
 - The flow's figure for the tile's latch paths into ``scan_up_out`` was
   not compared with sign-off again (27 ps pessimistic on release 1.4).
