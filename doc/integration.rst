@@ -280,10 +280,10 @@ is given in the interface specification (section Sync park and release).
 Each column is an APB3 slave on ``pclk`` with a 12-bit byte address and
 32-bit data, selected by a ``psel`` of its own from the chip's APB bridge.
 Local registers answer with no wait state, and registers on the core side
-add wait states. ``clk`` must run at least four times faster than ``pclk``.
-While the core is out of reset, a core transfer ends within twelve ``pclk``
-cycles of the edge that starts it. Errors
-end with ``pslverr``. Once raised, ``pready`` stays high with ``prdata`` and
+add wait states. ``clk`` must run at least four and at most fifteen times
+faster than ``pclk``. While the core is out of reset, a core transfer ends
+within twelve ``pclk`` cycles of the edge that starts it. Errors end with
+``pslverr``. Once raised, ``pready`` stays high with ``prdata`` and
 ``pslverr`` until the edge at which ``psel`` and ``penable`` are sampled
 high with it (Interface Specification, section Transfers). The register map
 is in the interface specification (section Register map).

@@ -397,9 +397,9 @@ access cycle. Once raised, ``pready`` stays high, with ``prdata`` and
 with it, which ends the transfer. ``pready`` falls at that edge and is low
 between transfers. A register on the core side is reached through a request and
 acknowledge handshake, and the transfer has wait states. ``clk`` must run at
-least four times faster than ``pclk``. While the core is out of reset, a core
-transfer ends within twelve ``pclk`` cycles of the edge that starts it. The
-exact number is not fixed.
+least four and at most fifteen times faster than ``pclk``. While the core is
+out of reset, a core transfer ends within twelve ``pclk`` cycles of the edge
+that starts it. The exact number is not fixed.
 
 A transfer ends with ``pslverr`` high, and no effect, for an address that is not
 mapped, a write to a read-only register, a core register while the core is in

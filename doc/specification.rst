@@ -325,8 +325,8 @@ after ``rst_n`` is sampled low (two synchronizer stages and eight tile
 registers). A 16-cycle reset therefore reaches tile 7 before ``rst_n``
 rises. Each side of a crossing sees a synchronized copy of the other side's
 reset, and the minimum widths let that copy see the pulse: the base's core
-reset lasts at least 16 ``clk`` cycles, which span at least four ``pclk``
-cycles since ``clk`` must run at least four times faster. The APB side may
+reset lasts at least 16 ``clk`` cycles, which are longer than one ``pclk``
+cycle, since ``clk`` runs at most fifteen times faster. The APB side may
 see a minimum core reset only after the core has left it, so after a core
 reset the core serves no APB request until it has seen the APB side's copy
 of that reset rise and fall. A core transfer that the APB side ends with
